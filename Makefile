@@ -122,7 +122,7 @@ partition-early: $(PARTITION_EARLY_ODB)
 
 # Abstract views for the top: one corner a session, from constraints without
 # drivers, since the top's own buffers drive these pins.
-PARTITION_ABSTRACT_SOURCE ?= 3_place
+PARTITION_ABSTRACT_SOURCE ?= 6_final
 
 .PHONY: partition-abstract
 partition-abstract: $(PARTITION_DIR)/$(PARTITION_ABSTRACT_SOURCE).odb
@@ -157,9 +157,9 @@ CI_CORES = 8
 ci: ci-function xcheck ci-partition ci-top
 
 ci-function:
-	signoff run signoff/l1i_partition.toml -j $(CI_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/l1i_partition.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci/l1i_partition
-	signoff run signoff/l1i_top.toml -j $(CI_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/l1i_top.toml -j $(CI_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/ci/l1i_top
 
 ci-partition: $(PARTITION_DIR)/3_place.odb
@@ -182,6 +182,37 @@ xcheck:
 .PHONY: scan-shift
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Rebuilds both levels to GDS, then runs the sign-off command on each and the
+# project's own checks on the final databases. Every step runs even when an
+# earlier one fails, and the target fails if any did. Hours, outside CI.
+SIGNOFF_CORES = 8
+TOP_FINAL_ODB = build/l1i_top/results/asap7/l1i_top/base/6_final.odb
+
+.PHONY: signoff signoff-build signoff-checks
+signoff: signoff-build
+	$(MAKE) --no-print-directory signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory partition-final
+	$(MAKE) --no-print-directory partition-abstract
+	$(MAKE) --no-print-directory top-final
+
+signoff-checks:
+	@status=0; \
+	signoff run signoff/l1i_partition.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_partition || status=1; \
+	signoff run signoff/l1i_top.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_top || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh partition --odb $(PARTITION_DIR)/6_final.odb \
+	  --out build/scan_shift/final || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh top --odb $(TOP_FINAL_ODB) \
+	  --out build/scan_shift/final || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside the landing checks)

@@ -117,3 +117,9 @@ export BANK_CLOCK_BUFFER       = BUFx4_ASAP7_75t_L
 
 export PRE_GLOBAL_ROUTE_TCL    = $(PARTITION_SCRIPTS)/pre_grt.tcl
 export GRT_LAYER_ADJUST        = 0.15
+
+# The router keeps two M4 spacing markers between the lowest read-data pin of
+# each south tag bank and the bank's own obstruction from its sixth iteration
+# on. The obstruction is not drawn in the layout, so the markers are left to
+# the layout rule check and the router stops after 20 iterations.
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -16,7 +16,27 @@ if {$tree_built} {
 }
 read_sdc $::env(PARTITION_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+
+# Insertion delay from the clock pin to the registers
+# The top's clock tree balances its taps to the partitions with this figure.
+if {$tree_built} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    lappend arrivals [dict get $corners $corner]
+  }
+  set report [open $::env(RESULTS_DIR)/clock_insertion_$corner.txt w]
+  puts $report [format "%s mean %.1f min %.1f max %.1f registers %d" $corner \
+    [expr {[dict get $means $corner] * 1e12}] [expr {[tcl::mathfunc::min {*}$arrivals] * 1e12}] \
+    [expr {[tcl::mathfunc::max {*}$arrivals] * 1e12}] [llength $arrivals]]
+  close $report
+}
 
 # The view carries the partition's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
