@@ -68,7 +68,8 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/place.sha,\
   $(PARTITION_STAMPS)/gpl.sha,))
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/cts.sha,\
-  $(PARTITION_STAMPS)/place.sha flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl,))
+  $(PARTITION_STAMPS)/place.sha flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/bank_clocks.tcl flow/scripts/clock_leaves.tcl,))
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha,\
   $(PARTITION_STAMPS)/cts.sha flow/scripts/pre_grt.tcl,))
@@ -182,6 +183,13 @@ xcheck:
 .PHONY: scan-shift
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh
+
+# Specification targets that sign-off does not measure, on each level's
+# routed database. The databases are not prerequisites, so that this never
+# starts a flow stage.
+.PHONY: targets
+targets:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/check_targets.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level

@@ -523,11 +523,30 @@ against ``clk_ctl``.
 In mode ``shift`` both clock pins carry the 100 MHz shift clock, the resets
 are held released by ``test_mode`` and ``scan_en`` is high.
 
-The clock tree of the top has a trunk along the strip with one tap down to the
-``clk`` pin of each partition, at the middle of its north edge. The taps are
-balanced to the partitions' insertion delay, which is the same in all eight
-copies. The flops of the top and the filter banks hang on the same tree, and
-the ``clk_ctl`` tree is balanced to it.
+The clock tree of the top has a trunk along the south edge of the strip,
+built as a one-dimensional H-tree (a root above the middle of the row, one
+buffer for each half and for each pair of partitions) with a tap beside the
+``clk`` pin of each partition, at the middle of its north edge. Equal wire at
+every level keeps the eight taps together. A partition's registers are
+clocked its own insertion delay after its pin, which is the same in all eight
+copies, so the register tree of the top is delayed at its root by buffers
+until the mean arrival at its registers equals the partitions' register mean
+(the pin arrival plus the insertion delay of the partition's timing view) at
+the fast corner. The ``clk_ctl`` tree is delayed to the same mean. The filter
+banks hang on the register tree about 50 ps ahead of the registers, for their
+hold requirement, as the partition's banks do.
+
+The table below gives the clock balance targets that the top is held to at
+each corner, measured on the final layout with its parasitics.
+
+====================================================  ===========
+Quantity                                              Limit
+====================================================  ===========
+Spread of the eight partition ``clk`` pin arrivals    15 ps
+Partition register mean against the top's ``clk``     +/- 30 ps
+``clk_ctl`` register mean against ``clk``             +/- 30 ps
+====================================================  ===========
+
 
 6 Resets
 ========
@@ -818,8 +837,9 @@ are tied low. The reset synchroniser flops sit inside a chain, never at its
 end. ``test_mode`` holds the synchronised resets released during scan.
 
 Clock gates are instances of ``l1i_clock_gate``, which wraps the kit's
-``ICGx1_ASAP7_75t_R`` or a larger ICG with the ports ``clk``, ``enable``,
-``test_enable`` and ``gated_clk``. They are used on the op-buffer entries, the
+``ICGx4_ASAP7_75t_R`` with the ports ``clk``, ``enable``, ``test_enable`` and
+``gated_clk``. The x4 drive keeps the slew at the root of a gated tree of up
+to 256 flops low enough that its flops need no hold cells. They are used on the op-buffer entries, the
 opcode-class table and the fill register, with ``scan_en`` as the test enable.
 
 11 Verification

@@ -58,6 +58,15 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["miss_type", "miss_tag[2]"]
+reason = "request type 1 and miss slots 4 to 7 are reserved for the prefetcher of the final RTL drop, so the base drives them low"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -75,6 +75,7 @@ export PARTITION_CHANNEL       = 12
 export MACRO_PLACE_HALO        = 2 2
 export MACRO_ROWS_HALO_X       = 1
 export MACRO_ROWS_HALO_Y       = 1
+export TAG_ROW_GAP             = 0.288
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
@@ -88,8 +89,13 @@ export POST_GLOBAL_PLACE_TCL   = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(PARTITION_SCRIPTS)/supply_connect.tcl
 export SCAN_TAIL_EXCLUDE       = *sync*
 
+# Repairs before routing keep 20 ps of setup and 20% of slew and load in
+# hand: on the first routed block, global-route parasitics had let a hold
+# cell cost 17 ps of setup and 18 pins pass the 320 ps slew limit.
 export HOLD_SLACK_MARGIN       = 10
-export SETUP_SLACK_MARGIN      = 0
+export SETUP_SLACK_MARGIN      = 20
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 20
 export TNS_END_PERCENT         = 100
 
 # ----------------------------------------------------------------------------
@@ -111,6 +117,10 @@ export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
 export BANK_CLOCK_ADVANCE      = 50
 export BANK_CLOCK_BUFFER       = BUFx4_ASAP7_75t_L
 
+# Leaves over this slew at the slow corner (ps, placement estimate) get a
+# stronger buffer, against sign-off's 60 ps at the typical corner.
+export CLOCK_LEAF_SLEW         = 45
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -118,8 +128,5 @@ export BANK_CLOCK_BUFFER       = BUFx4_ASAP7_75t_L
 export PRE_GLOBAL_ROUTE_TCL    = $(PARTITION_SCRIPTS)/pre_grt.tcl
 export GRT_LAYER_ADJUST        = 0.15
 
-# The router keeps two M4 spacing markers between the lowest read-data pin of
-# each south tag bank and the bank's own obstruction from its sixth iteration
-# on. The obstruction is not drawn in the layout, so the markers are left to
-# the layout rule check and the router stops after 20 iterations.
+# The router has settled by its tenth iteration on this block.
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -76,7 +76,11 @@ place_macro -macro_name [lindex $banks 3] -location [list $east_x $bank_y] -orie
 # ----------------------------------------------------------------------------
 
 # Two rows of two around a short pin channel in the middle of the core,
-# between the port registers along the south edge and the data banks.
+# between the port registers along the south edge and the data banks. The
+# lowest read-data pin of a tag bank lies 48 nm above its edge, and with the
+# rows touching, its access wire broke the M4 spacing to the obstruction of
+# the bank below. The rows are set TAG_ROW_GAP apart, a whole number of M4
+# track pitches, so that the pins stay on track.
 set tags [instances_of fakeram7_64x28]
 if {[llength $tags] != 4} {
   utl::error FLW 912 "Expected four fakeram7_64x28 banks, found [llength $tags]."
@@ -87,8 +91,9 @@ set block_width [expr {2 * $tag_width + $tag_channel}]
 set tag_x [snap [expr {($core_x0 + $core_x1 - $block_width) / 2}] $site_width]
 set tag_y [expr {$core_y0 + [snap [expr {0.6 * ($bank_y - $core_y0) - $tag_height}] $row_height]}]
 
+set tag_gap $::env(TAG_ROW_GAP)
 foreach {west east} $tags row {1 0} {
-  set y [expr {$tag_y + $row * $tag_height}]
+  set y [expr {$tag_y + $row * ($tag_height + $tag_gap)}]
   place_macro -macro_name $west -location [list $tag_x $y] -orientation MY
   place_macro -macro_name $east -location [list [expr {$tag_x + [snap [expr {$tag_width + $tag_channel}] $site_width]}] $y] -orientation R0
 }

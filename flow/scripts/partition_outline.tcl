@@ -44,8 +44,8 @@ foreach inst [$block getInsts] {
 # meet as the banks stand. The data banks fill one row from the west to the
 # east edge, so their outer halos fall outside the core, and the two pairs
 # stand back to back, so the halos of their backs share the strip between
-# them. The tag banks stand in two rows of two that touch, so each column
-# counts as one block.
+# them. The tag banks stand in two rows of two, so each column counts as one
+# block (the 0.288 um between the rows is left out).
 
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set bank_width 0.0
