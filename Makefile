@@ -169,7 +169,11 @@ ci-partition: $(PARTITION_DIR)/3_place.odb
 	signoff run signoff/l1i_partition.toml -j $(CI_CORES) --early $(PARTITION_DIR)/3_place.odb \
 	  --out build/signoff/ci/l1i_partition.early
 
-ci-top: partition-abstract top-synth
+# The top is synthesised on views of the placed partition, which serve as a
+# black box there, so that the landing checks never route the partition.
+ci-top:
+	$(MAKE) --no-print-directory partition-abstract PARTITION_ABSTRACT_SOURCE=3_place
+	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/l1i_top.toml -j $(CI_CORES) --early $(TOP_SYNTH) \
 	  --out build/signoff/ci/l1i_top.early
 
@@ -183,6 +187,13 @@ xcheck:
 .PHONY: scan-shift
 scan-shift:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh
+
+# Flat timing of the top and the eight partitions, from the netlists and
+# parasitics of each level's sign-off run, one sta session a mode and corner.
+# The sign-off outputs are not prerequisites, so that this never starts a run.
+.PHONY: flat-timing
+flat-timing:
+	FLOW_HOME=$(FLOW_HOME) bash scripts/flat_timing.sh
 
 # Specification targets that sign-off does not measure, on each level's
 # routed database. The databases are not prerequisites, so that this never

@@ -32,9 +32,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
     # Both change only between shift and capture at the 100 MHz shift clock,
     # so their paths to SE, the clock gates and the reset release get ten
-    # core cycles in the flow.
-    set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-    set_multicycle_path -hold  9  -from [get_ports {scan_en test_mode}]
+    # core cycles (five clk_ctl cycles) in the flow. The hold edge is moved
+    # in capture cycles too, back to the launch edge.
+    set test_ports [get_ports {scan_en test_mode}]
+    set_multicycle_path -setup 10    -from $test_ports -to [get_clocks clk]
+    set_multicycle_path -hold  9 -end -from $test_ports -to [get_clocks clk]
+    set_multicycle_path -setup 5     -from $test_ports -to [get_clocks clk_ctl]
+    set_multicycle_path -hold  4 -end -from $test_ports -to [get_clocks clk_ctl]
 }
 
 # ----------------------------------------------------------------------------

@@ -986,5 +986,9 @@ must match the reference model.
 13 Status
 =========
 
-RTL freeze is not yet declared. ``BUFFER_OPS`` is 10 (section 3.8), and the
-outline joins the locked limits at RTL freeze.
+The RTL is frozen as of commit be906c8, with ``BUFFER_OPS`` at 10 (section
+3.8). Any later change to a file under ``rtl/`` or ``macros/`` needs a reason
+from a report, a review finding or a failing test, named in its commit. A
+change to the architecture is reviewed as the plan was. The partition outline
+(97.2 x 144.72 um) and its pin positions are fixed from the freeze on, so that
+the top and the final RTL drop build on the same abstract.
