@@ -140,11 +140,13 @@ partition-timing: $(PARTITION_DIR)/3_place.odb
 	$(PARTITION_ORFS) run CORNERS=slow TIMING_SDC=constraints/l1i_partition_func.sdc \
 	  RUN_SCRIPT=flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing
 
-# Placed layout picture
+# Layout picture, of the routed partition unless another stage is named
+PARTITION_PICTURE_SOURCE ?= 6_final
+
 .PHONY: partition-picture
-partition-picture: $(PARTITION_DIR)/3_place.odb
-	$(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture \
-	  PICTURE_SOURCE=3_place
+partition-picture: $(PARTITION_DIR)/$(PARTITION_PICTURE_SOURCE).odb
+	QT_QPA_PLATFORM=offscreen $(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/layout_picture.tcl \
+	  RUN_LOG_NAME_STEM=picture PICTURE_SOURCE=$(PARTITION_PICTURE_SOURCE)
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -149,8 +149,28 @@ export SCAN_TAIL_EXCLUDE      = *stage_n*
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_HOOKS_DIR          = $(TOP_FLOW_DIR)
+export PROJECT_ROOT
+export PARTITION_DIR
+
+# The partition trunk: buffers along the south edge of the north strip, this
+# far above the partitions' clock pins (um), and the delay cell that brings
+# the register tree or the trunk to the partitions' register mean.
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
+export TOP_TAP_BUFFER         = BUFx8_ASAP7_75t_L
+export TOP_TRUNK_OFFSET       = 3.0
+export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
+
+# Filter banks are clocked ahead of the registers, in ps at the fast corner.
+export BANK_CLOCK_ADVANCE     = 50
+export BANK_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
+# Setup, slew and load are repaired with margins in hand for the routed
+# parasitics, as in the partition.
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 0
+export SETUP_SLACK_MARGIN     = 20
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+export CLOCK_LEAF_SLEW        = 45
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -158,3 +178,6 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_grt.tcl
+export GRT_LAYER_ADJUST      = 0.15
+export DETAILED_ROUTE_END_ITERATION = 20

@@ -1,12 +1,42 @@
 # ============================================================================
-# post_cts.tcl  Port budgets against the built tree, then repair
+# post_cts.tcl  Partition trunk, bank clocks, port budgets and repair
 # ============================================================================
 
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Partition trunk, tree balance
+source $::env(TOP_HOOKS_DIR)/clock_trunk.tcl
+
+# Filter banks on the register tree
+source $::env(PROJECT_ROOT)/flow/scripts/bank_clocks.tcl
+set filter_banks {}
+foreach entry $::bank_clock_pins {
+    set name [lindex $entry 0]
+    if {[[[$block findInst $name] getMaster] getName] eq "l1i_partition"} continue
+    lappend filter_banks $name
+}
+feed_banks clk [lsort -dictionary $filter_banks] $::env(BANK_CLOCK_ADVANCE) $::env(BANK_CLOCK_BUFFER)
+
+# Slow clock leaves
+source $::env(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
+estimate_parasitics -placement
+strengthen_clock_leaves $::env(CLOCK_LEAF_SLEW)
+detailed_placement
+
+# Port budgets
 # Port delays count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again here.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+
+# Repair, with delay cells
+# The platform bars every *xp* cell, the HBxp67 delay cells among them, which
+# give several times a BUFx2's delay for hold. They are freed for this repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 repair_timing_helper
 detailed_placement
@@ -14,3 +44,13 @@ check_placement -verbose
 
 # supply pins of the buffers added above
 global_connect
+
+# Balance after repair
+foreach corner {slow fast} {
+    set arrivals {}
+    foreach index {0 1 2 3 4 5 6 7} {
+        lappend arrivals [ps [pin_arrival u_cluster$index/clk $corner]]
+    }
+    utl::info FLW 936 "$corner: partition clock pins $arrivals ps, clk registers\
+        [ps [register_mean clk $corner]] ps, clk_ctl registers [ps [register_mean clk_ctl $corner]] ps."
+}

@@ -152,6 +152,12 @@ foreach {index order} $plan {
     # goes once it drives nothing else.
     $load disconnect
     $load connect $previous
+
+    # The port buffer stays through timing repair, which would otherwise
+    # remove it and leave the port on a net that also feeds logic.
+    if {[$load getObjectType] == $odb::dbITermObj} {
+        [$load getInst] setDoNotTouch 1
+    }
     if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net

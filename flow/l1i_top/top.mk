@@ -32,30 +32,68 @@ TOP_PLACED = $(TOP_RESULTS)/3_place.odb
 # ----------------------------------------------------------------------------
 # Flow stages
 # ----------------------------------------------------------------------------
-$(TOP_RESULTS)/1_synth.odb: design.json $(TOP_RTL) $(TOP_CONFIG) constraints/l1i_top_func.sdc
+# As for the partition, a stage is redone when the content of its inputs
+# changes (content_stamp in the Makefile). Synthesis sees the partition only
+# as a black box, so its views enter at the floorplan.
+TOP_STAMPS   = $(TOP_WORK)/stamps
+TOP_SETTINGS = $(TOP_CORES) $(TOP_DONT_USE) $(TOP_SYNTH_DONT_USE)
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,\
+  design.json $(TOP_RTL) $(TOP_CONFIG) constraints/l1i_top_func.sdc,$(TOP_SETTINGS)))
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,\
+  $(TOP_STAMPS)/synth.sha $(TOP_PARTITION_VIEWS) $(TOP_HOOKS)/pins.tcl \
+  $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/pdn.tcl flow/scripts/scan_replace.tcl \
+  flow/scripts/tapcell.tcl,))
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,\
+  $(TOP_STAMPS)/floorplan.sha $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl,))
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,\
+  $(TOP_STAMPS)/place.sha flow/scripts/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
+  $(TOP_HOOKS)/clock_trunk.tcl flow/scripts/bank_clocks.tcl flow/scripts/clock_leaves.tcl \
+  build/l1i_partition/clock_insertion_fast.txt,))
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
+  $(TOP_STAMPS)/cts.sha $(TOP_HOOKS)/pre_grt.tcl build/l1i_partition/6_final.gds,))
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
 	    do-yosys-canonicalize do-yosys do-1_synth
 
 # The partition is hardened by its own targets, which run first
-$(TOP_PARTITION_VIEWS):
+$(TOP_PARTITION_VIEWS) build/l1i_partition/clock_insertion_fast.txt:
 	@echo "$@ is missing: run make partition-abstract first"; exit 1
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_PARTITION_VIEWS) \
-    $(TOP_HOOKS)/pins.tcl $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/pdn.tcl \
-    flow/scripts/scan_replace.tcl flow/scripts/tapcell.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sha $(TOP_RESULTS)/1_synth.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
 
-$(TOP_PLACED): $(TOP_RESULTS)/2_floorplan.odb $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl
+$(TOP_PLACED): $(TOP_STAMPS)/place.sha $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_PLACED) flow/scripts/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_PLACED)
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
 
-.PHONY: top-synth top-floorplan top-place top-cts
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_PLACED)
 top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

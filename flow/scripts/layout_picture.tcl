@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.tcl  Picture of the placed partition
+# layout_picture.tcl  Picture of the partition layout
 # ============================================================================
 
 read_db $::env(RESULTS_DIR)/$::env(PICTURE_SOURCE).odb

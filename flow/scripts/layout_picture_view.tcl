@@ -17,4 +17,9 @@ gui::set_display_controls "Layers/M2" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+
+# routed layouts show their signal wires
+if {[regexp {^[56]_} $::env(PICTURE_SOURCE)]} {
+  gui::set_display_controls "Nets/Signal" visible true
+}
 save_image -resolution [expr {$height / 1200.0}] $picture

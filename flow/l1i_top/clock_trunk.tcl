@@ -1,0 +1,242 @@
+# ============================================================================
+# clock_trunk.tcl  Partition clock trunk and tree balance of the top
+# ============================================================================
+
+# Sourced by post_cts.tcl once the register and clk_ctl trees are built, with
+# the partitions' and filter banks' clock pins taken off the clock by
+# pre_cts.tcl (::bank_clock_pins).
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc ps {seconds} {
+    return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc pin_arrival {name corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrival clk $corner]} {
+        utl::error FLW 937 "No $corner arrival of clk at $name: $arrival"
+    }
+    return [dict get $arrival clk $corner]
+}
+
+proc register_mean {clock corner} {
+    return [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
+}
+
+# One buffer between a net's driver and all of its loads
+proc insert_after_driver {net master name x y} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    foreach term $loads {
+        $term disconnect
+        $term connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
+# ----------------------------------------------------------------------------
+# Partition taps
+# ----------------------------------------------------------------------------
+# A one-dimensional H-tree along the south edge of the north strip: the root
+# above the clock pin, one buffer for each half and each pair of partitions,
+# and a tap beside each partition's clock pin in the middle of its north edge.
+# Equal wire at every level keeps the eight taps together without tuning.
+set partition_pins {}
+foreach entry $::bank_clock_pins {
+    set name [lindex $entry 0]
+    if {[[[$block findInst $name] getMaster] getName] ne "l1i_partition"} continue
+    lappend partition_pins $name
+}
+set partition_pins [lsort -dictionary $partition_pins]
+if {[llength $partition_pins] != 8} {
+    utl::error FLW 930 "Expected eight partition clock pins, found [llength $partition_pins]."
+}
+
+set trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
+set tap_master   [[ord::get_db] findMaster $::env(TOP_TAP_BUFFER)]
+
+set pin_x {}
+foreach name $partition_pins {
+    set box [[[$block findInst $name] findITerm clk] getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [$box yMax]
+}
+set trunk_y [expr {$pin_y + round($::env(TOP_TRUNK_OFFSET) * $dbu)}]
+set clock_port_net [[$block findBTerm clk] getNet]
+
+proc trunk_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    return $out
+}
+
+proc mean_of {values} {
+    return [expr {round(([tcl::mathop::+ {*}$values]) / double([llength $values]))}]
+}
+
+set root_x [mean_of $pin_x]
+set root_net [trunk_buffer clk_trunk_root $trunk_master $root_x $trunk_y $clock_port_net]
+for {set half 0} {$half < 2} {incr half} {
+    set half_x [mean_of [lrange $pin_x [expr {4 * $half}] [expr {4 * $half + 3}]]]
+    set half_net [trunk_buffer clk_trunk_half$half $trunk_master $half_x $trunk_y $root_net]
+    for {set pair 0} {$pair < 2} {incr pair} {
+        set first [expr {4 * $half + 2 * $pair}]
+        set pair_x [mean_of [lrange $pin_x $first [expr {$first + 1}]]]
+        set pair_net [trunk_buffer clk_trunk_pair[expr {$first / 2}] $trunk_master $pair_x $trunk_y $half_net]
+        foreach index [list $first [expr {$first + 1}]] {
+            set name [lindex $partition_pins $index]
+            set tap_net [trunk_buffer clk_tap$index $tap_master [lindex $pin_x $index] $trunk_y $pair_net]
+            [[$block findInst $name] findITerm clk] connect [$block findNet [$tap_net getName]]
+        }
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register tree behind the partitions
+# ----------------------------------------------------------------------------
+# A partition's registers are clocked its own insertion delay after its clock
+# pin, as the partition's timing views were written. The trunk cannot arrive
+# earlier than its buffers and wire allow, so the top's register tree is
+# delayed at its root by buffers until its mean arrival meets the
+# partitions' register mean (pin arrival plus insertion). Chains of buffers
+# and trees scale differently from the fast to the slow corner, so each
+# count is the one with the smallest worse difference over both corners.
+set corners {fast slow}
+set insertion {}
+foreach corner $corners {
+    set insertion_file $::env(PARTITION_DIR)/clock_insertion_$corner.txt
+    if {![file exists $insertion_file]} {
+        utl::error FLW 931 "$insertion_file is missing: write the partition's views first."
+    }
+    set handle [open $insertion_file]
+    regexp {mean ([0-9.]+)} [read $handle] -> insertion_ps
+    close $handle
+    dict set insertion $corner [expr {$insertion_ps * 1e-12}]
+}
+
+proc partition_registers {pins insertion corner} {
+    set arrivals {}
+    foreach name $pins {
+        lappend arrivals [pin_arrival $name/clk $corner]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $insertion $corner]}]
+}
+
+# {corner seconds}: how much later the reference is than the delayed side
+proc lag {reference delayed corners} {
+    set found {}
+    foreach corner $corners {
+        dict set found $corner [expr {[{*}$reference $corner] - [{*}$delayed $corner]}]
+    }
+    return $found
+}
+
+proc worse {lags} {
+    set worst 0.0
+    dict for {corner value} $lags {
+        set worst [expr {max($worst, abs($value))}]
+    }
+    return $worst
+}
+
+set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set delay_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set delay_y [expr {$trunk_y + round(4 * $dbu)}]
+
+# Delay one side by buffers after its port, with the instances in keep left
+# on the port, for as long as the next buffer is expected to reduce the worse
+# lag. The first buffer's step is taken as 12 ps fast and 19 ps slow.
+proc delay_root {port keep reference delayed corners master x y} {
+    set block [ord::get_db_block]
+    set lags [lag $reference $delayed $corners]
+    set step {fast 12e-12 slow 19e-12}
+    set count 0
+    while {1} {
+        set next {}
+        dict for {corner value} $lags {
+            dict set next $corner [expr {$value - [dict get $step $corner]}]
+        }
+        if {[worse $next] >= [worse $lags]} break
+        set root [[$block findBTerm $port] getNet]
+        set held {}
+        foreach name $keep {
+            set term [[$block findInst $name] findITerm A]
+            $term disconnect
+            lappend held $term
+        }
+        insert_after_driver $root $master ${port}_delay[llength [$block getInsts]] $x [expr {$y + $count * 270}]
+        foreach term $held {
+            $term connect $root
+        }
+        estimate_parasitics -placement
+        set now [lag $reference $delayed $corners]
+        dict for {corner value} $now {
+            dict set step $corner [expr {[dict get $lags $corner] - $value}]
+        }
+        set lags $now
+        incr count
+        if {$count > 60} {
+            utl::error FLW 932 "$port: 60 delay buffers did not balance the tree."
+        }
+    }
+    return [list $count $lags]
+}
+
+proc lags_text {lags} {
+    set text {}
+    dict for {corner value} $lags {
+        lappend text "[ps $value] ps $corner"
+    }
+    return [join $text ", "]
+}
+
+# Registers first, then the trunk if the registers end up later
+set partitions [list partition_registers $partition_pins $insertion]
+set registers  [list register_mean clk]
+lassign [delay_root clk clk_trunk_root $partitions $registers $corners \
+    $delay_master $delay_x $delay_y] count lags
+utl::info FLW 933 "Register tree: $count delay buffers, partitions' registers later by [lags_text $lags]."
+
+set root_loads {}
+foreach term [$clock_port_net getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] getName] ne "clk_trunk_root"} {
+        lappend root_loads [[$term getInst] getName]
+    }
+}
+lassign [delay_root clk $root_loads $registers $partitions $corners \
+    $delay_master $delay_x $delay_y] count lags
+utl::info FLW 934 "Partition trunk: $count delay buffers, top registers later by [lags_text $lags]."
+
+# clk_ctl on the same mean
+set ctl_box [[lindex [[$block findBTerm clk_ctl] getBPins] 0] getBBox]
+set ctl_x [expr {([$ctl_box xMin] + [$ctl_box xMax]) / 2}]
+lassign [delay_root clk_ctl {} $registers [list register_mean clk_ctl] $corners \
+    $delay_master $ctl_x $delay_y] count lags
+utl::info FLW 935 "clk_ctl tree: $count delay buffers, clk registers later by [lags_text $lags]."
+detailed_placement
+estimate_parasitics -placement
