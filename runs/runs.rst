@@ -5,9 +5,11 @@ Runs
 The table below lists every run of the flow that decided something. Timing
 is at the slow corner in mode ``func`` from sign-off's SDC, with placement
 parasitics and ideal clocks up to detailed placement. Hold is at the same
-corner there, and at the fast corner once a tree is built (run 07). Overflow
-and DRC count are blank until global and detailed routing are run. Area is the
-standard-cell area without macros.
+corner there, and at the fast corner once a tree is built (run 07). From run
+08 on, the figures are sign-off's, on its own extraction. Overflow and DRC
+count are blank until global and detailed routing are run. The DRC column
+gives the deck's count, and the router's own markers in parentheses. Area is
+the standard-cell area without macros, or the utilisation where so marked.
 
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold      Overflow  DRC    Area
@@ -20,6 +22,8 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 05   l1i_top        on run 03     detailed place     -6.8       -8.3        +11.5     .         .      5,727 um2
 07   l1i_partition  depth 10      clock tree         +0.3       0           +4.0      .         .      53.2% util
 07   l1i_partition  depth 10      global route       +6.4       0           +6.2      0         .      53.3% util
+08   l1i_partition  be906c8       GDS, sign-off      -17.0      -278.2      +3.9      0         0 (2)  3,217 um2
+09   l1i_partition  be906c8       GDS, sign-off      +3.9       0           +7.1      0         0 (0)  3,232 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Run 04 records the project's own
