@@ -89,13 +89,13 @@ export POST_GLOBAL_PLACE_TCL   = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(PARTITION_SCRIPTS)/supply_connect.tcl
 export SCAN_TAIL_EXCLUDE       = *sync*
 
-# Repairs before routing keep 20 ps of setup, 30% of slew and 20% of load in
+# Repairs before routing keep 20 ps of setup and 20% of slew and load in
 # hand: global-route parasitics had let a hold cell cost 17 ps of setup and
-# 18 pins pass the 320 ps slew limit (run 08), and with a 20% slew margin
-# four pins still read 324 ps after extraction (run 09).
+# 18 pins pass the 320 ps slew limit (run 08). A slew margin of 30% did not
+# help (run 11: 28 pins, against 4 at 20% in run 09).
 export HOLD_SLACK_MARGIN       = 10
 export SETUP_SLACK_MARGIN      = 20
-export SLEW_MARGIN             = 30
+export SLEW_MARGIN             = 20
 export CAP_MARGIN              = 20
 export TNS_END_PERCENT         = 100
 
