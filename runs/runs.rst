@@ -24,8 +24,9 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 07   l1i_partition  depth 10      global route       +6.4       0           +6.2      0         .      53.3% util
 08   l1i_partition  be906c8       GDS, sign-off      -17.0      -278.2      +3.9      0         0 (2)  3,217 um2
 09   l1i_partition  be906c8       GDS, sign-off      +3.9       0           +7.1      0         0 (0)  3,232 um2
+11   l1i_partition  be906c8       GDS, sign-off      +9.0       0           +8.6      0         0 (0)  3,266 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
-Each run has its record beside this file. Run 04 records the project's own
-checks on bad inputs and run 06 the mutants. The placed pictures are
+Each run has its record beside this file. Runs 04 and 10 record the project's
+own checks on bad inputs and run 06 the mutants. The placed pictures are
 ``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05).
