@@ -529,12 +529,15 @@ buffer for each half and for each pair of partitions) with a tap beside the
 ``clk`` pin of each partition, at the middle of its north edge. Equal wire at
 every level keeps the eight taps together. A partition's registers are
 clocked its own insertion delay after its pin, which is the same in all eight
-copies, so the register tree of the top is delayed at its root by buffers
-until the mean arrival at its registers equals the partitions' register mean
-(the pin arrival plus the insertion delay of the partition's timing view) at
-the fast corner. The ``clk_ctl`` tree is delayed to the same mean. The filter
-banks hang on the register tree about 50 ps ahead of the registers, for their
-hold requirement, as the partition's banks do.
+copies and is written with its timing views. The register tree of the top,
+or else the trunk, is delayed at its root by buffers until the mean arrival
+at the top's registers meets the partitions' register mean (the pin arrival
+plus the insertion delay). Buffer chains and trees scale differently from
+the fast to the slow corner, so the number of buffers is the one with the
+smallest worse difference over both corners. The ``clk_ctl`` tree is delayed
+to the ``clk`` mean in the same way. The filter banks hang on the register
+tree about 50 ps ahead of the registers, for their hold requirement, as the
+partition's banks do.
 
 The table below gives the clock balance targets that the top is held to at
 each corner, measured on the final layout with its parasitics.

@@ -25,8 +25,11 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 08   l1i_partition  be906c8       GDS, sign-off      -17.0      -278.2      +3.9      0         0 (2)  3,217 um2
 09   l1i_partition  be906c8       GDS, sign-off      +3.9       0           +7.1      0         0 (0)  3,232 um2
 11   l1i_partition  be906c8       GDS, sign-off      +9.0       0           +8.6      0         0 (0)  3,266 um2
+12   l1i_top        on run 09     clock tree         -34.1      -63.8       -92.5     .         .      11.8% util
+12   l1i_top        on run 09     global route       -197.9     -45,111     -287.8    0         .      11.8% util
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
 own checks on bad inputs and run 06 the mutants. The placed pictures are
-``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05).
+``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05),
+and the routed partition is ``l1i_partition_routed.png`` (run 09).

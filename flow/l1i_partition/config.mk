@@ -70,6 +70,12 @@ export PDN_TCL                 = $(PARTITION_SCRIPTS)/partition_pdn.tcl
 
 export PARTITION_UTILIZATION   = 0.50
 export PARTITION_ASPECT        = 1.5
+
+# Outline frozen with the RTL (commit be906c8). Every run since run 03
+# derived exactly this outline from the two lines above, which now only
+# report the utilisation that it gives.
+export DIE_AREA                = 0 0 97.2 144.72
+export CORE_AREA               = 1.08 1.08 96.12 143.64
 export PARTITION_NORTH_BAND    = 6
 export PARTITION_CHANNEL       = 12
 export MACRO_PLACE_HALO        = 2 2
