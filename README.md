@@ -56,26 +56,25 @@ Murphi models of the protocol (`make model`, run 00); the RTL of both levels
 at full size, `BUFFER_OPS` = 10, frozen as of commit be906c8 (specification
 section 13); the self-checking bench in twelve runs, which passes at both
 levels; coverage over 90% of lines and branches and both mutant bars at both
-levels, all in CI; the four-state reset check (`make xcheck`); the scan
-shift through every chain (`make scan-shift`, also on the routed partition);
-the constraints of both modes and both levels; the partition taken to GDS
-and through a whole sign-off run, which it passes but for three items (run
-09); the partition's LEF and Liberty views written one corner a session with
-its insertion delay; the top's clock trunk to the eight partitions, balanced
-to their register mean at both corners (run 12); the own checks for flat
-timing and for the targets that sign-off does not measure, each seen to fail
-on bad inputs (run 10); `make signoff`.
+levels, all in CI; the four-state reset check (`make xcheck`); the scan shift
+through every chain (`make scan-shift`, also on the routed partition); the
+constraints of both modes and both levels; the partition taken to GDS and
+through a whole sign-off run, which it passes but for three items (run 09);
+the partition's LEF and Liberty views written one corner a session with its
+insertion delay; the top's clock trunk to the eight partitions, balanced to
+their register mean at both corners in the flow's estimate (run 12); the own
+checks for flat timing and for the targets that sign-off does not measure,
+each seen to fail on bad inputs (run 10); `make signoff`.
 
 Open:
-the top's detailed route, GDS and whole sign-off run, and with them the
-flat timing and the top's targets and scan shift on its final database (run
-12, `signoff/pending`);
-the top's own register tree, whose leaves in the south-east corner are
-clocked up to 200 ps after the mean, which costs the L2 port about 300 ps of
-hold and 200 ps of setup (run 12); the partition's three open items (port
-skew, 4 pins 1.3% over the slew limit, port buffers of three chains, run 09;
-run 11 tried two fixes); the top's own logic, 81% over its planned cell
-count; nine surviving mutants at the top (run 06).
+the top's detailed route, GDS and whole sign-off run, and with them the flat
+timing and the top's targets and scan shift on its final database (run 12,
+`signoff/pending`); the top's own register tree, whose leaves in the
+south-east corner are clocked up to 200 ps after the mean, which costs the L2
+port about 300 ps of hold and 200 ps of setup (run 12); the partition's three
+open items (port skew, 4 pins 1.3% over the slew limit, port buffers of three
+chains, run 09; run 11 tried two fixes); the top's own logic, 81% over its
+planned cell count; nine surviving mutants at the top (run 06).
 
 ## Use
 
