@@ -33,3 +33,7 @@ Each run has its record beside this file. Runs 04 and 10 record the project's
 own checks on bad inputs and run 06 the mutants. The placed pictures are
 ``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05),
 and the routed partition is ``l1i_partition_routed.png`` (run 09).
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
+partition of run 09, in a second whole run that gave the same figures
+(SIGNOFF OPEN, with only the two pending items of clocks and electrical
+failing). The sign-off's ``record`` check compares later runs with it.
