@@ -12,12 +12,12 @@ control registers. There are 72 SRAM macros in all.
 
 The design is **not signed off**. The partition has been taken to GDS at full
 size and through a whole run of the `signoff` command in both modes at every
-corner, which it passes but for three items by small margins (run 09). The
-top has its clock tree, with a trunk balanced to the partitions, and a global
-route without overflow, but its detailed route had not ended when this
-revision was made, so it has no GDS and no sign-off run yet (run 12). Every
-open item stands in `signoff/pending` with its figure. The RTL is frozen as
-of commit be906c8.
+corner, which it passes but for three items by small margins, so that its
+verdict is SIGNOFF OPEN (run 09). The top has its clock tree, with a trunk
+balanced to the partitions, and a global route without overflow, but its
+detailed route had not ended when this revision was made, so it has no GDS and
+no sign-off run yet (run 12). Every open item stands in `signoff/pending` with
+its figure. The RTL is frozen as of commit be906c8.
 
 ## Targets and results
 
