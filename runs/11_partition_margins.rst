@@ -31,7 +31,14 @@ out to 31 to 36 flops, and the global-route stage put in 718 hold cells
 against one in run 09. The margin went back to 20%. A fanout limit on these
 nets is the next thing to try.
 
-Marking the port buffers did not keep them. Some later step still removes
-the buffer of three chain ends and of one chain head, and which step does so
-was not found in this pass. Port skew met its limit here by chance of the
-tree, with no change aimed at it.
+Marking the port buffers did not keep them, because they never existed:
+``buffer_ports`` leaves out ports that are tied or unread in the RTL, which
+the chain ports are until stitching, so a chain end went straight to its
+port unless timing repair happened to buffer it. Scan stitching now adds a
+buffer beside every chain port that has none (``flow/scripts/port_buffer.tcl``,
+at both levels). After global placement of the partition, all four
+``scan_in`` and ``scan_out`` pairs were seen on their own buffers; no routed
+run has been made with it yet.
+
+Port skew met its limit here by chance of the tree, with no change aimed at
+it.

@@ -94,6 +94,7 @@ export PLACE_DENSITY           = 0.62
 export POST_GLOBAL_PLACE_TCL   = $(PARTITION_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL   = $(PARTITION_SCRIPTS)/supply_connect.tcl
 export SCAN_TAIL_EXCLUDE       = *sync*
+export SCAN_PORT_BUFFER        = BUFx2_ASAP7_75t_L
 
 # Repairs before routing keep 20 ps of setup and 20% of slew and load in
 # hand: global-route parasitics had let a hold cell cost 17 ps of setup and

@@ -140,6 +140,7 @@ export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # A synchroniser's first stage never ends a chain
 export SCAN_TAIL_EXCLUDE      = *stage_n*
+export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

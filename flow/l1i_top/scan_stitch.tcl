@@ -41,9 +41,9 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Chain ends: the net a chain's first flop reads (the port's, or its port
-# buffer's output) and the pin its last flop drives (the port, or the input
-# of its port buffer), which is still held by a tie cell.
+# Chain ends: the net a chain's first flop reads and the pin its last flop
+# drives, which is still held by a tie cell. Each end gets a port buffer
+# where the port has none.
 proc head_net {port} {
     global block
     set bterm [$block findBTerm $port]
@@ -57,8 +57,14 @@ proc head_net {port} {
             return [[[$iterm getInst] findITerm Y] getNet]
         }
     }
-    return $net
+    set buffer [port_buffer $bterm]
+    [$buffer findITerm A] connect $net
+    set out [odb::dbNet_create $block [string map {[ _ ] _} $port]buffered]
+    [$buffer findITerm Y] connect $out
+    return $out
 }
+
+source $::env(PROJECT_ROOT)/flow/scripts/port_buffer.tcl
 
 proc tail_load {port} {
     global block
@@ -151,12 +157,14 @@ foreach {index order} $plan {
     # The port passes from its tie cell to the last flop, and the tie cell
     # goes once it drives nothing else.
     $load disconnect
-    $load connect $previous
-
-    # The port buffer stays through timing repair, which would otherwise
-    # remove it and leave the port on a net that also feeds logic.
     if {[$load getObjectType] == $odb::dbITermObj} {
-        [$load getInst] setDoNotTouch 1
+        $load connect $previous
+    } else {
+        set buffer [port_buffer $load]
+        [$buffer findITerm A] connect $previous
+        set out [odb::dbNet_create $block [string map {[ _ ] _} [$load getName]]buffered]
+        [$buffer findITerm Y] connect $out
+        $load connect $out
     }
     if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
         odb::dbInst_destroy $tie

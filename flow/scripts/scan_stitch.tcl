@@ -16,8 +16,8 @@ set in_port [expr {[info exists ::env(SCAN_IN_PORT)] ? $::env(SCAN_IN_PORT) : "s
 set out_port [expr {[info exists ::env(SCAN_OUT_PORT)] ? $::env(SCAN_OUT_PORT) : "scan_out"}]
 set tail_exclude [expr {[info exists ::env(SCAN_TAIL_EXCLUDE)] ? $::env(SCAN_TAIL_EXCLUDE) : ""}]
 
-# The net that a chain's first flop reads: the port's own, or the output of
-# the buffer that buffer_ports added.
+# The net that a chain's first flop reads: the output of the buffer that
+# buffer_ports added, or of one added here.
 proc head_net {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} {
@@ -31,8 +31,14 @@ proc head_net {bterm} {
       return [[$buffer findITerm Y] getNet]
     }
   }
-  return $net
+  set buffer [port_buffer $bterm]
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create [ord::get_db_block] [string map {[ _ ] _} [$bterm getName]]buffered]
+  [$buffer findITerm Y] connect $out
+  return $out
 }
+
+source [file join [file dirname [info script]] port_buffer.tcl]
 
 # The pin that a chain's last flop must drive: the port itself, or the input
 # of its port buffer.
@@ -152,12 +158,14 @@ foreach chain $chains order $orders {
   set tie_net [$load getNet]
   set tie [tie_driver $tie_net]
   $load disconnect
-  $load connect $previous
-
-  # The port buffer stays through timing repair, which would otherwise
-  # remove it and leave the port on a net that also feeds logic.
   if {[$load getObjectType] == $odb::dbITermObj} {
-    [$load getInst] setDoNotTouch 1
+    $load connect $previous
+  } else {
+    set buffer [port_buffer $load]
+    [$buffer findITerm A] connect $previous
+    set out [odb::dbNet_create $block [string map {[ _ ] _} [$load getName]]buffered]
+    [$buffer findITerm Y] connect $out
+    $load connect $out
   }
   if {[llength [$tie_net getITerms]] + [llength [$tie_net getBTerms]] <= 1} {
     odb::dbInst_destroy $tie
