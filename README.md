@@ -73,7 +73,8 @@ timing and the top's targets and scan shift on its final database (run 12,
 south-east corner are clocked up to 200 ps after the mean, which costs the L2
 port about 300 ps of hold and 200 ps of setup (run 12); the partition's three
 open items (port skew, 4 pins 1.3% over the slew limit, port buffers of three
-chains, run 09; run 11 tried two fixes); the top's own logic, 81% over its
+chains, run 09; run 11 tried two fixes, and scan stitching now adds the
+missing port buffers, not yet routed); the top's own logic, 81% over its
 planned cell count; nine surviving mutants at the top (run 06).
 
 ## Use
