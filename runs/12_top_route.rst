@@ -69,14 +69,14 @@ Route
 
 Global route converged with no overflow after 16 extra iterations, on 1,022 mm
 of wire (M2 22.5%, M3 15.3%, M4 20.2%, M5 4.8%, M6 15.2%, M7 0.4% of their
-resources). The only congested spot during those iterations was the opcode-
-class table, whose 128 gated nets of eight flops each meet in a block of about
-20 x 16 um. The router's first iteration ended with 31,466 violations after
-about 40 minutes and its second with 13,692 after about 55 more. It was in its
-third iteration, 95 minutes in, when the session stopped.
+resources). The only congested spot during those iterations was the
+opcode-class table, whose 128 gated nets of eight flops each meet in a block
+of about 20 x 16 um. The router's first iteration ended with 31,466 violations
+after about 40 minutes and its second with 13,692 after about 55 more. It was
+in its third iteration, 95 minutes in, when the session stopped.
 
-A trial of that fix on this run's tree database (placement estimate) moved
-20 leaves onto feeds 60 to 160 um away. The worst arrival in the corner fell
-from 606 to 544 ps and hold from -92.5 to -50.4 ps, but setup fell from
--34.1 to -80.6 ps, because the new feed wires are long. The fix needs feeds
-chosen for their wire too, and is not in the flow.
+A trial of the planned leaf fix on this run's tree database (placement
+estimate) moved 20 leaves onto feeds 60 to 160 um away. The worst arrival in
+the corner fell from 606 to 544 ps and hold from -92.5 to -50.4 ps, but setup
+fell from -34.1 to -80.6 ps, because the new feed wires are long. The fix
+needs feeds chosen for their wire too, and is not in the flow.
