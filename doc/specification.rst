@@ -529,7 +529,12 @@ buffer for each half and for each pair of partitions) with a tap beside the
 ``clk`` pin of each partition, at the middle of its north edge. Equal wire at
 every level keeps the eight taps together. A partition's registers are
 clocked its own insertion delay after its pin, which is the same in all eight
-copies and is written with its timing views. The register tree of the top,
+copies and is written with its timing views. The east column's registers
+have a tree of their own below a root buffer at the centre of their clock
+pins, fed from the ``clk`` pin beside the strip's register tree. The
+partitions block the south of the die west of the column, so a single
+register tree put its branch points for the column in the strip, hundreds of
+microns from their leaves. The register tree of the top,
 or else the trunk, is delayed at its root by buffers until the mean arrival
 at the top's registers meets the partitions' register mean (the pin arrival
 plus the insertion delay). Buffer chains and trees scale differently from

@@ -133,6 +133,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 # Routability mode kept inflating cells against the partitions' blockages
 # without converging, while the top's own cells fill a tenth of the free area.
 export PLACE_DENSITY          = 0.40
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/pre_gpl.tcl
+export TABLE_PAD_SITES        = 2
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
@@ -147,7 +149,16 @@ export SCAN_PORT_BUFFER       = BUFx2_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Port budgets follow the tree, so timing repair runs after the SDC is read
 # again in the post-tree hook.
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
+export TOP_EAST_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
+
+# BUFx8 leaves, as in the partition: the stock BUFx24 went under every one of
+# the class table's 128 clock gates, which drive eight flops each. Buffers
+# every 100 um along the branches, so that the builder buffers the strip's
+# long branches itself.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+                                -distance_between_buffers 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_HOOKS_DIR          = $(TOP_FLOW_DIR)
@@ -157,14 +168,14 @@ export PARTITION_DIR
 # The partition trunk: buffers along the south edge of the north strip, this
 # far above the partitions' clock pins (um), and the delay cell that brings
 # the register tree or the trunk to the partitions' register mean.
-export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_L
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TAP_BUFFER         = BUFx8_ASAP7_75t_L
 export TOP_TRUNK_OFFSET       = 3.0
 export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 
 # Filter banks are clocked ahead of the registers, in ps at the fast corner.
 export BANK_CLOCK_ADVANCE     = 50
-export BANK_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
+export BANK_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
 # Setup, slew and load are repaired with margins in hand for the routed
 # parasitics, as in the partition.
 export HOLD_SLACK_MARGIN      = 15
@@ -180,5 +191,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_grt.tcl
+export CLOCK_NDR_MIN_SPAN    = 40
 export GRT_LAYER_ADJUST      = 0.15
+export GRT_M2_ADJUST         = 0.55
+export GRT_M3_ADJUST         = 0.35
 export DETAILED_ROUTE_END_ITERATION = 20

@@ -7,6 +7,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Slow clock buffers
+# Resized before the trunk and the root delays are set, which balance the
+# trees with these buffers in place.
+source $::env(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
+strengthen_clock_leaves $::env(CLOCK_LEAF_SLEW)
+detailed_placement
+estimate_parasitics -placement
+
 # Partition trunk, tree balance
 source $::env(TOP_HOOKS_DIR)/clock_trunk.tcl
 
@@ -19,12 +27,6 @@ foreach entry $::bank_clock_pins {
     lappend filter_banks $name
 }
 feed_banks clk [lsort -dictionary $filter_banks] $::env(BANK_CLOCK_ADVANCE) $::env(BANK_CLOCK_BUFFER)
-
-# Slow clock leaves
-source $::env(PROJECT_ROOT)/flow/scripts/clock_leaves.tcl
-estimate_parasitics -placement
-strengthen_clock_leaves $::env(CLOCK_LEAF_SLEW)
-detailed_placement
 
 # Port budgets
 # Port delays count from the registers' mean clock arrival, which exists only

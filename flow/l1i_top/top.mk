@@ -47,10 +47,10 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,\
   flow/scripts/tapcell.tcl,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,\
-  $(TOP_STAMPS)/floorplan.sha $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl,))
+  $(TOP_STAMPS)/floorplan.sha $(TOP_HOOKS)/pre_gpl.tcl $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,\
-  $(TOP_STAMPS)/place.sha flow/scripts/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
+  $(TOP_STAMPS)/place.sha flow/scripts/pre_cts.tcl $(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
   $(TOP_HOOKS)/clock_trunk.tcl flow/scripts/bank_clocks.tcl flow/scripts/clock_leaves.tcl \
   build/l1i_partition/clock_insertion_fast.txt,))
 

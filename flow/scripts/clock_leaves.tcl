@@ -7,7 +7,10 @@
 # first routed partition one leaf of a gated tree reached 62 ps there.
 # Every buffer that drives register or bank clock pins with more than
 # limit_ps at the slow corner (in the SDC's unit) is taken one drive step
-# up. Returns the number of buffers changed.
+# up. Buffers inside the tree are judged the same way, since a slow edge
+# into a branch buffer made one branch of the partition's tree 56 ps later
+# than the mean at its port registers (run 09). Returns the number of
+# buffers changed.
 proc strengthen_clock_leaves {limit_ps} {
     set steps {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
@@ -24,7 +27,8 @@ proc strengthen_clock_leaves {limit_ps} {
         foreach term [$net getITerms] {
             if {![$term isInputSignal]} continue
             set sink [[$term getInst] getMaster]
-            if {![$sink isBlock] && ![$sink isSequential]} continue
+            set clocked [expr {[$sink isBlock] || [$sink isSequential]}]
+            if {!$clocked && [lsearch $steps [$sink getName]] < 0} continue
             set pin [get_pins -quiet [$term getName]]
             if {$pin eq ""} continue
             set worst [expr {max($worst, [get_property $pin slew_max])}]
@@ -33,7 +37,7 @@ proc strengthen_clock_leaves {limit_ps} {
 
         set next [lindex $steps [expr {$position + 1}]]
         $inst swapMaster [[ord::get_db] findMaster $next]
-        utl::info FLW 945 [format "Clock leaf %s to %s (%.1f ps)" [$inst getName] $next $worst]
+        utl::info FLW 945 [format "Clock buffer %s to %s (%.1f ps)" [$inst getName] $next $worst]
         incr changed
     }
     return $changed

@@ -1,0 +1,47 @@
+# ============================================================================
+# pre_cts.tcl  Clock wire estimate, bank pins and east register tree
+# ============================================================================
+
+source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
+
+# East column on a tree of its own
+# The partitions block the south of the die west of the east column, so the
+# tree builder's branch points for the column's registers fell in the strip
+# and reached the south-east corner through 350 um of wire and two repair
+# buffers: the L2 response register and the east end of the fill bus were
+# clocked up to 200 ps after the mean (run 12). Every clock pin of the column
+# is moved behind a root buffer at the centre of its pins, so that the
+# builder gives the column a tree of its own.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set east_x [expr {[[$block getDieArea] xMax] - round($::env(TOP_EAST_COLUMN) * $dbu)}]
+set clock_net [[$block findBTerm clk] getNet]
+
+set east_pins {}
+set sum_x 0
+set sum_y 0
+foreach term [$clock_net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [[$term getInst] getLocation] x y
+    if {$x < $east_x} continue
+    lappend east_pins $term
+    incr sum_x $x
+    incr sum_y $y
+}
+if {[llength $east_pins] == 0} {
+    utl::error FLW 953 "No clock pins found in the east column"
+}
+
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_EAST_ROOT_BUFFER)] clk_east_root]
+set east_net [odb::dbNet_create $block clk_east]
+$east_net setSigType CLOCK
+foreach term $east_pins {
+    $term disconnect
+    $term connect $east_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $east_net
+$root setLocation [expr {$sum_x / [llength $east_pins]}] [expr {$sum_y / [llength $east_pins]}]
+$root setPlacementStatus PLACED
+detailed_placement
+utl::info FLW 954 "East column: [llength $east_pins] clock pins on clk_east"
