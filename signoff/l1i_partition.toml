@@ -5,10 +5,14 @@
 include = "signoff/l1i_partition.limits.toml"
 design  = "designs/l1i_partition.json"
 
+# The partition's build folder; -D build=FOLDER judges another build
+[vars]
+build = "build/l1i_partition"
+
 [files]
-synth = "build/l1i_partition/1_2_yosys.v"
-odb   = "build/l1i_partition/6_final.odb"
-gds   = "build/l1i_partition/6_final.gds"
+synth = "$build/1_2_yosys.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Banks

@@ -9,14 +9,15 @@ design  = "design.json"
 # clk rise, so every crossing between them is a timed synchronous path.
 related_clocks = [["clk", "clk_ctl"]]
 
-# The partition's typical view, for power and clock slew at the typical corner
+# The build folders of both levels; -D judges other builds
 [vars]
-partition_typical = "build/l1i_partition/l1i_partition_typical.lib"
+partition = "build/l1i_partition"
+top       = "build/l1i_top/results/asap7/l1i_top/base"
 
 [files]
-synth = "build/l1i_top/results/asap7/l1i_top/base/1_2_yosys.v"
-odb   = "build/l1i_top/results/asap7/l1i_top/base/6_final.odb"
-gds   = "build/l1i_top/results/asap7/l1i_top/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -36,9 +37,9 @@ model = ["macros/fakeram7_256x32.v"]
 
 [[macro]]
 name = "l1i_partition"
-lef  = "build/l1i_partition/l1i_partition.lef"
-gds  = "build/l1i_partition/6_final.gds"
-lib  = { slow = "build/l1i_partition/l1i_partition_slow.lib", typical = "$partition_typical", fast = "build/l1i_partition/l1i_partition_fast.lib" }
+lef  = "$partition/l1i_partition.lef"
+gds  = "$partition/6_final.gds"
+lib  = { slow = "$partition/l1i_partition_slow.lib", typical = "$partition/l1i_partition_typical.lib", fast = "$partition/l1i_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
