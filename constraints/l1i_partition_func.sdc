@@ -75,6 +75,11 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
 }
 set_load 4 [all_outputs]
 
+# The op buffers' select nets reached 72 loads behind one buffer, whose far
+# pins then came 13 ps over the slew limit once routed (run 15). Nets are
+# split above this fanout.
+set_max_fanout 32 [current_design]
+
 # ----------------------------------------------------------------------------
 # Cluster bus, south edge
 # ----------------------------------------------------------------------------

@@ -50,6 +50,9 @@ if {![info exists ::env(NO_DRIVING_CELL)]} {
 }
 set_load 4 [all_outputs]
 
+# Fanout limit as in mode func
+set_max_fanout 32 [current_design]
+
 # ----------------------------------------------------------------------------
 # Cluster bus, south edge
 # ----------------------------------------------------------------------------

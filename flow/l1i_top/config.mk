@@ -176,6 +176,7 @@ export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 # Filter banks are clocked ahead of the registers, in ps at the fast corner.
 export BANK_CLOCK_ADVANCE     = 50
 export BANK_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
+export BANK_FEED_PS_PER_UM    = 0.5
 # Setup, slew and load are repaired with margins in hand for the routed
 # parasitics, as in the partition.
 export HOLD_SLACK_MARGIN      = 15

@@ -26,7 +26,8 @@ foreach entry $::bank_clock_pins {
     if {[[[$block findInst $name] getMaster] getName] eq "l1i_partition"} continue
     lappend filter_banks $name
 }
-feed_banks clk [lsort -dictionary $filter_banks] $::env(BANK_CLOCK_ADVANCE) $::env(BANK_CLOCK_BUFFER)
+feed_banks clk [lsort -dictionary $filter_banks] $::env(BANK_CLOCK_ADVANCE) $::env(BANK_CLOCK_BUFFER) \
+    $::env(BANK_FEED_PS_PER_UM)
 
 # Port budgets
 # Port delays count from the registers' mean clock arrival, which exists only

@@ -7,8 +7,12 @@
 # target, which lies `advance` ps ahead of the registers' mean. Clocked
 # early, the banks need no hold cells for their 50 ps hold requirement, and
 # their read paths gain the same time. The wire to the bank takes back about
-# 30 ps of the advance.
-proc feed_banks {clock pins advance master_name {corner fast}} {
+# 30 ps of the advance. Where the tree spans hundreds of microns, as at the
+# top, ps_per_um weighs the wire in: a candidate then costs its offset beyond
+# the 10 ps window plus its distance at that rate. Unweighted, the top's banks
+# were hung 400 um away on a leaf whose load then grew to 105 fF, which
+# clocked them 300 ps late (run 14).
+proc feed_banks {clock pins advance master_name {ps_per_um 0} {corner fast}} {
     set block [ord::get_db_block]
 
     # register tree buffers, walked from the clock port through buffers only
@@ -55,7 +59,11 @@ proc feed_banks {clock pins advance master_name {corner fast}} {
             lassign [$inst getLocation] bx by
             set off [expr {abs($latency - $target) * 1e12}]
             set distance [expr {(abs($bx - $px) + abs($by - $py)) / 1000.0}]
-            set score [expr {$off <= 10 ? $distance : 1e6 + $off}]
+            if {$ps_per_um > 0} {
+                set score [expr {max(0.0, $off - 10) + $distance * $ps_per_um}]
+            } else {
+                set score [expr {$off <= 10 ? $distance : 1e6 + $off}]
+            }
             if {$score < $best_score} {
                 set best_score $score
                 set best $candidate
