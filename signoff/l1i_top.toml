@@ -77,6 +77,20 @@ driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 2
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["ctl_bresp*", "ctl_rresp*"]
+reason = "the control slave answers every access with OKAY (interface specification, control port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_araddr[0]", "ctl_araddr[1]", "ctl_awaddr[0]", "ctl_awaddr[1]"]
+reason = "the control registers are 32-bit words, so address bits 1 and 0 are ignored (interface specification, control port)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
@@ -86,11 +100,8 @@ from   = ["rst_core_n", "rst_ctl_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchroniser in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_ctl_n"]
-modes  = ["shift"]
-reason = "in shift every flop takes its scan input and test_mode holds both synchronised resets released, so no register captures the reset pins"
+# In shift, test_mode holds both synchronised resets released and every flop
+# takes its scan input, so the reset pins reach no register and need no entry.
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_image.tcl  Picture of the placed top level
+# layout_image.tcl  Picture of the top level layout
 # ============================================================================
 
 # Run without -gui: the script opens the viewer on itself and draws there.

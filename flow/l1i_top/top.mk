@@ -116,6 +116,9 @@ top-early:
 top-check: $(TOP_PLACED)
 	openroad -no_init -threads $(TOP_CORES) -exit -db $(TOP_PLACED) scripts/check_floorplan.tcl
 
-top-image: $(TOP_PLACED)
-	TOP_IMAGE=$(TOP_WORK)/l1i_top_placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -threads $(TOP_CORES) -exit -db $(TOP_PLACED) $(TOP_HOOKS)/layout_image.tcl
+# Layout picture, of the routed top unless another stage is named
+TOP_PICTURE_SOURCE ?= 6_final
+
+top-image: $(TOP_RESULTS)/$(TOP_PICTURE_SOURCE).odb
+	TOP_IMAGE=$(TOP_WORK)/l1i_top_$(TOP_PICTURE_SOURCE).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(TOP_CORES) -exit -db $< $(TOP_HOOKS)/layout_image.tcl
