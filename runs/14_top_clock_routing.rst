@@ -65,18 +65,26 @@ Quantity                               Run 12          Run 14b         Run 14c
 Latest top register, fast              898 ps          598 ps          .
 Tree stage: setup, hold (flow)         -34.1, -92.5    -40.6, -56.0    -40.6, -56.0
 Tree stage: worst hold before repair   .               -227 (banks)    -102 (upload)
-Global route overflow, extra passes    0, 16           0, 21           .
-Global route M2 demand                 497,140         289,027         .
-Global route setup after repair        -197.9          -98.7           .
+Global route overflow, extra passes    0, 16           0, 21           0, 17
+Global route runtime                   4.5 min         11.7 min        6.7 min
+Global route M2 demand                 497,140         289,027         285,298
+Global route setup after repair        -197.9          -98.7           -118.6
+Global route hold before repair        -287.8          -215 (banks)    -116.9
 =====================================  ==============  ==============  ==============
 
 The worst setup after the tree is a scan input (``SI``) of the filter's
 invalidation queue, which the flow times at 1 GHz because it leaves
-``scan_en`` free; sign-off holds ``scan_en`` low in mode ``func``. The worst
-hold after the tree is on the upload table's inputs, whose registers are
-clocked about 30 ps after the mean; hold repair stopped at -56 ps with
-RSZ-0064. Pass b's global route was stopped in its hold repair after 620
-iterations at -110 ps on the banks (then still on the far leaf). Pass c's
-global route was stopped to free memory while the detailed routers of runs
-13 and 16 ran, so it has no figures yet, and neither pass has been routed in
-detail.
+``scan_en`` free; sign-off holds ``scan_en`` low in mode ``func``. After
+global route the worst setup is in the miss arbiter (``blocked``,
+``ready_grant``), whose requests come from partitions up to 400 um away.
+The worst hold after the tree is on the upload table's inputs, whose
+registers are clocked about 30 ps after the mean, and after global route on
+the partitions' cluster-bus inputs (``u_cluster6/fetch_addr``), where hold
+repair stayed at -94.7 ps for 760 iterations and was stopped. Pass b's
+global route was stopped in its hold repair likewise, at -110 ps on the
+banks, then still on the far leaf. Neither pass wrote a global-route
+database with repair, and neither has been routed in detail with it.
+
+To judge the router on this placement, pass c was routed globally once more
+without repair (``SKIP_INCREMENTAL_REPAIR=1``) and handed to the detailed
+router; its first iterations are in the runs table once they end.

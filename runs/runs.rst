@@ -27,12 +27,21 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 11   l1i_partition  be906c8       GDS, sign-off      +9.0       0           +8.6      0         0 (0)  3,266 um2
 12   l1i_top        on run 09     clock tree         -34.1      -63.8       -92.5     .         .      11.8% util
 12   l1i_top        on run 09     global route       -197.9     -45,111     -287.8    0         .      11.8% util
+13   l1i_top        on run 09     GDS, sign-off      -148.8     -24,090     -176.9    0         962    11.8% util
+14   l1i_top        on run 09     clock tree         -40.6      -47.0       -56.0     .         .      .
+14   l1i_top        on run 09     global route       -118.6     -2,151      -94.7     0         .      .
+15   l1i_partition  be906c8       GDS, sign-off      -5.4       -5.4        +4.6      0         0 (0)  3,229 um2
+16   l1i_partition  be906c8       GDS, sign-off      -21.1      -600.3      +8.1      0         0 (0)  3,247 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
 own checks on bad inputs and run 06 the mutants. The placed pictures are
 ``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05),
-and the routed partition is ``l1i_partition_routed.png`` (run 09).
+the routed partition is ``l1i_partition_routed.png`` (run 09) and the routed
+top ``l1i_top_routed.png`` (run 13). Run 13's DRC count is the deck's
+markers of classes that a stock block does not have; its router left 12,345
+markers. Run 14's rows are the flow's figures with its own margins, the
+global route being its third pass (c), stopped in hold repair.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 09, in a second whole run that gave the same figures
 (SIGNOFF OPEN, with only the two pending items of clocks and electrical
