@@ -87,4 +87,13 @@ database with repair, and neither has been routed in detail with it.
 
 To judge the router on this placement, pass c was routed globally once more
 without repair (``SKIP_INCREMENTAL_REPAIR=1``) and handed to the detailed
-router; its first iterations are in the runs table once they end.
+router at 8 threads. The table below compares its first pass with run 13's.
+
+==============================  ==============  ==============
+First router pass               Run 13          Run 14c
+==============================  ==============  ==============
+Markers                         31,466          19,157
+Of them on M2 and M3            24,343          12,374
+Minutes                         43              20
+Peak memory                     25.5 GB         18.7 GB
+==============================  ==============  ==============

@@ -30,6 +30,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 13   l1i_top        on run 09     GDS, sign-off      -148.8     -24,090     -176.9    0         962    11.8% util
 14   l1i_top        on run 09     clock tree         -40.6      -47.0       -56.0     .         .      .
 14   l1i_top        on run 09     global route       -118.6     -2,151      -94.7     0         .      .
+14   l1i_top        on run 09     router, pass 0     .          .           .         0         .      .
 15   l1i_partition  be906c8       GDS, sign-off      -5.4       -5.4        +4.6      0         0 (0)  3,229 um2
 16   l1i_partition  be906c8       GDS, sign-off      -21.1      -600.3      +8.1      0         0 (0)  3,247 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
@@ -41,7 +42,9 @@ the routed partition is ``l1i_partition_routed.png`` (run 09) and the routed
 top ``l1i_top_routed.png`` (run 13). Run 13's DRC count is the deck's
 markers of classes that a stock block does not have; its router left 12,345
 markers. Run 14's rows are the flow's figures with its own margins, the
-global route being its third pass (c), stopped in hold repair.
+global route being its third pass (c), stopped in hold repair; its router's
+first pass, on a global route without repair, left 19,157 markers against
+run 13's 31,466.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 09, in a second whole run that gave the same figures
 (SIGNOFF OPEN, with only the two pending items of clocks and electrical
