@@ -90,10 +90,17 @@ without repair (``SKIP_INCREMENTAL_REPAIR=1``) and handed to the detailed
 router at 8 threads. The table below compares its first pass with run 13's.
 
 ==============================  ==============  ==============
-First router pass               Run 13          Run 14c
+Router                          Run 13          Run 14c
 ==============================  ==============  ==============
-Markers                         31,466          19,157
-Of them on M2 and M3            24,343          12,374
-Minutes                         43              20
-Peak memory                     25.5 GB         18.7 GB
+Pass 0 markers                  31,466          19,157
+Pass 0 markers on M2 and M3     24,343          12,374
+Pass 0 minutes                  43              20
+Pass 1 markers                  13,692          4,615
+Pass 1 minutes                  60              21
+Peak memory                     30.9 GB         20.8 GB
 ==============================  ==============  ==============
+
+Of the 4,615 markers after pass 1, 3,899 still lie in the class table's
+block, so the table remains the router's hot spot, at a third of run 13's
+count there. The router was still running its third pass when the session
+ended, and this database has no hold repair.

@@ -43,8 +43,8 @@ top ``l1i_top_routed.png`` (run 13). Run 13's DRC count is the deck's
 markers of classes that a stock block does not have; its router left 12,345
 markers. Run 14's rows are the flow's figures with its own margins, the
 global route being its third pass (c), stopped in hold repair; its router's
-first pass, on a global route without repair, left 19,157 markers against
-run 13's 31,466.
+first two passes, on a global route without repair, left 19,157 and 4,615
+markers against run 13's 31,466 and 13,692.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 09, in a second whole run that gave the same figures
 (SIGNOFF OPEN, with only the two pending items of clocks and electrical

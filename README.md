@@ -18,8 +18,9 @@ verdict is SIGNOFF OPEN with that row pending. The first routed top (run 13)
 was built on an older flow and fails on its router's leftovers, timing, clock
 skew, slew and IR drop. The flow has since been changed at the causes that
 run found (run 14). The new flow has been judged at global route and by the
-detailed router's first pass (19,157 markers against run 13's 31,466), and
-has not been routed to the end. Every open item stands in `signoff/pending`
+detailed router's first two passes (4,615 markers left against run 13's
+13,692, most of them still in the opcode-class table's block), and has not
+been routed to the end. Every open item stands in `signoff/pending`
 with its figure. The RTL is frozen as of commit be906c8.
 
 ## Targets and results
