@@ -32,3 +32,7 @@ min = 4.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+max = 14067

@@ -63,3 +63,7 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_filter_lookups_per_cycle"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 183415
