@@ -356,8 +356,20 @@ pre-decoder stores the class byte with each word, and the sign extension of
 the low half is wired at the fill bus output.
 
 The opcode-class table has 128 entries of 8 bits in flops of the core domain,
-behind a clock gate. It is written from the control registers (section 4.8)
-and is cleared only by a power-on reset (section 6.5).
+with a clock gate for each entry. It is written from the control registers
+(section 4.8) and is cleared only by a power-on reset (section 6.5).
+
+The table is held in four equal copies (``l1i_class_table``), one for each
+word of the beat, and each copy has a single read, indexed by bits 31:25 of
+its word. A CLASS write is applied to all four copies in the same cycle and a
+power-on reset clears all four, so the copies always hold the same content.
+CLASS reads return the copy of word 0. A single table that served the four
+words and the control registers brought the read wiring of all its bits
+together in one block, and that block congested the router. Separate copies
+can be placed apart, each beside its word's lane of the pre-decoder output.
+
+The copies add 3,072 flops and 384 clock gates to the top, about 1,010 um2 of
+cells after synthesis.
 
 4.3 Fill bus
 ------------
@@ -1000,3 +1012,19 @@ from a report, a review finding or a failing test, named in its commit. A
 change to the architecture is reviewed as the plan was. The partition outline
 (97.2 x 144.72 um) and its pin positions are fixed from the freeze on, so that
 the top and the final RTL drop build on the same abstract.
+
+13.1 Changes after the freeze
+-----------------------------
+
+Each change to the frozen RTL is listed below with the report, review case or
+failing test that called for it.
+
+=======  =========================  ============================================
+Commit   Unit                       Reason and change
+=======  =========================  ============================================
+pending  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
+                                    markers in the class table's block. The
+                                    opcode-class table is split into four
+                                    copies, one for each word of the beat, each
+                                    with its own read (section 4.2).
+=======  =========================  ============================================
