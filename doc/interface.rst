@@ -331,11 +331,36 @@ still show the same request in cycle m+1, which is not a second request. The
 next request may be presented from cycle m+2.
 
 In the base design ``miss_type`` is always 0 (demand), and ``l2_req_type``
-carries it to L2. The value 1 (prefetch) is reserved for the final RTL drop,
-and 2 and 3 are unused. ``miss_tag`` is the slot of the miss entry, 0 to 3,
-equal to the port that allocated it. Tags 4 to 7 are reserved. A partition has
-at most one unpoisoned miss outstanding for a line, and its waiting requests
-are presented in a free order.
+carries it to L2. ``miss_tag`` is the slot of the miss entry, 0 to 3, equal to
+the port that allocated it. A partition has at most one unpoisoned miss
+outstanding for a line, and its waiting requests are presented in a free
+order.
+
+The final revision adds the prefetch request of the Dentil-L1I specification,
+section 12. The fields then have the values below. Types 2 and 3 and tags 5
+to 7 stay unused in both revisions.
+
+==============  ==================  ============================================
+Field           Base                Final revision
+==============  ==================  ============================================
+``miss_type``   0                   0 demand, 1 prefetch
+``miss_tag``    slot 0 to 3         slot 0 to 3, or 4 for the prefetch
+==============  ==================  ============================================
+
+In the final revision a partition presents a waiting demand request before
+its prefetch, and it has at most one prefetch outstanding. A presented
+prefetch is promoted to a demand request when a demand miss of the partition
+merges with it or queues behind it. A fetch transferred in cycle a whose
+lookup does either shows ``miss_type`` 0 at the pins from cycle a+4, unless
+the prefetch has left the pins by then. This change from 1 to 0 is the only
+change of a miss field before its transfer, and the type never returns to 1.
+The top takes ``miss_type`` from the pins in the transfer cycle m, like the
+other fields, and a change first shown in cycle m+1 does not reach it.
+``l2_req_type`` carries that type and ``l2_req_tag`` is {cluster, 4}. The top
+grants demand requests before prefetches, and after a promotion reaches it,
+it grants each other partition at most once before the promoted request. L2
+returns a type-1 request as it returns a type-0 request. It may serve it
+after type-0 requests taken later, but not without bound.
 
 4.5 Fill
 --------
@@ -594,6 +619,43 @@ partition's pins, and i is the cycle of an invalidation transfer.
        t+4. A probe before then poisons it and the tag is not written, and a
        probe after it finds and clears the tag. In both cases the line is not
        cached once the acknowledge is given.
+   * - A demand miss and a prefetch of the same line in one partition
+       (final revision)
+     - One request goes out for the line. A demand miss looked up before the
+       prefetch's probe makes the partition drop the prefetch. A demand miss
+       looked up later joins the prefetch, which is promoted if it is still
+       presented with type 1, and the port gets its ops from the prefetch's
+       fill with the timing of section 4.5. Once the prefetch's header has
+       been seen, the request is replayed and hits after the tag write. If
+       the prefetch was poisoned, the demand miss sends a request of its own.
+   * - A demand miss of another line while a prefetch is presented (C6,
+       final revision)
+     - The prefetch is promoted and granted as a demand request. The demand
+       request is presented from cycle m+2 after the prefetch's transfer in
+       cycle m.
+   * - A prefetch and demand requests of other partitions at the top
+       (final revision)
+     - Demand requests are granted first. A prefetch that no demand miss of
+       its partition has promoted may wait for as long as other partitions
+       present demand requests.
+   * - A prefetch of a line that the partition caches or already misses
+       (final revision)
+     - No request is sent.
+   * - A flush and a prefetch (final revision)
+     - The prefetch goes on. A flushed port that had joined it gets none of
+       its ops after cycle f+1, and a promotion stays.
+   * - An invalidation and a prefetch of the same line (final revision)
+     - The prefetch is poisoned as a miss is. After an upload invalidation
+       its fill writes no tag and delivers nothing, and the ports that joined
+       it replay. After a back-invalidation its fill writes no tag and
+       delivers once to the ports that joined it.
+   * - A core reset and a prefetch sent to L2 (final revision)
+     - Its response is dropped as stale, and tag {N, 4} is not granted again
+       until then.
+   * - A prefetch of one partition and a request of another partition for
+       the same line (final revision)
+     - Each partition sends its own request and gets its own fill. The order
+       of their filter lookups and L2 requests is free.
    * - An invalidation and a hit in flight on the same line
      - A fetch transferred before the acknowledge may return the old ops. A
        fetch transferred after it does not hit the line.

@@ -945,7 +945,8 @@ filter pipeline, are written as Murphi models and checked with Rumur by ``make
 model``, outside CI. Each fix that a model covers has a switch that builds the
 variant without it, and that variant must fail.
 
-The two models are described below.
+The models are described below. The prefetch model belongs to the final
+revision (section 12) and is run by ``make -C model final``.
 
 =====================  ==============================================  ==============================
 Model                  Size and checks                                 Leaves out
@@ -966,6 +967,23 @@ filter pipeline model  two clusters, two sets of two ways, one         the parti
                        filter, one entry a line, presence covers
                        every held line, counts match, and each
                        lookup and victim completes
+prefetch model         one partition with one port, its demand entry   the cycle timing of the probe,
+                       and the prefetch entry, the probe register,     the promotion and the capture,
+                       the miss port with promotion, the demand-first  more ports and demand entries,
+                       arbiter against one source that stands for      ways and PLRU, the presence of
+                       the other clusters, a granted-miss queue of     other clusters, the slice's
+                       one, L2 back-pressure and answers in any        older view, the type at L2,
+                       order, one filter set of one way with two       power-on and control resets,
+                       lines, one victim entry, one upload, one        and more than one flush or
+                       flush and one core reset. Checks that           core reset
+                       presence covers every cached line, no old
+                       code is cached after a launch, one
+                       unpoisoned miss a line, no line in two ways,
+                       ops reach only a waiting port and only of
+                       its line, a fetch waits on at most two
+                       misses, a waiting demand miss is passed by
+                       at most one other grant, and that every
+                       fetch completes and the prefetch entry frees
 =====================  ==============================================  ==============================
 
 The filter pipeline model settled two rules that were open before it was
@@ -974,34 +992,396 @@ flight, and an upload line does not start right behind a miss lookup of the
 same set (section 4.5). Each model run is recorded under ``runs/`` with its
 size and result.
 
-12 Final RTL drop (planned, not built)
-======================================
+12 Final RTL drop: next-line prefetcher
+=======================================
 
-This section describes the next-line prefetcher of the final RTL drop. It is
-not part of the base design and none of it is built.
+The final revision adds a next-line prefetcher to the partition and
+demand-first priority to the miss arbiter. It is built only in the final
+revision, as a change to a copy of the frozen RTL, and none of it is part of
+the base design. The drop adds about 8% of logic and must close in the base
+outline with every pin in place, at about 54% utilisation (section 7.1). No
+port changes, because the base already carries ``miss_type`` and the third
+bit of ``miss_tag``.
 
-On a demand miss the partition probes its tags for the next line in tag cycles
-that no other owner takes, and requests that line when it is absent. The
-prefetch uses miss slot 4 and ``miss_type`` 1, and the arbiter serves demand
-misses first. The base already carries these fields in its pin lists, so the
-drop must close in the base outline with every pin in place, at about 54%
-utilisation (section 7.1).
+On a demand miss the partition probes its tags for the next line in a tag
+cycle that no other owner takes. When that line is neither cached nor
+outstanding, the partition requests it in miss slot 4 with ``miss_type`` 1
+(prefetch). A partition has at most one prefetch outstanding. The filter and
+L2 handle a prefetch as they handle a demand miss, and its fill is cached
+like a demand fill. A demand miss of the same line merges with the prefetch.
+When a demand miss merges with a waiting prefetch or queues behind it, the
+partition promotes the prefetch to type 0, so that it cannot hold back its
+own partition's demand misses (design review case C6).
 
-A prefetch presented on the miss port cannot be withdrawn, and with demand
-first it could wait without bound while its own cluster's demand misses queue
-behind it or merge with it. When a demand miss merges with or queues behind a
-waiting prefetch, the partition may therefore change that request's
-``miss_type`` from 1 to 0 while it is presented. The arbiter and the slices
-must take the type from the pin cycle of the transfer and treat the request as
-demand from then on. This is the one exception to the rule that miss fields
-are stable until their transfer.
+12.1 Prefetch start
+-------------------
 
-The bench gains one case for this rule with the drop. L2 holds off requests
-while clusters 1 to 7 keep demand misses waiting, cluster 0 presents a
-prefetch, and then one scheduler of cluster 0 misses on another line and
-another on the prefetched line. Both demand misses must reach L2 before any
-further miss of clusters 1 to 7 that was presented after them, and every op
-must match the reference model.
+A prefetch is started by a demand lookup that allocates a miss entry (rule 3
+of section 3.5) in its compare cycle a+2. A replay that allocates starts one
+in the same way. Lookups that replay, merge or wait for their slot (rules 1,
+2 and 4) start none. A request discarded by a flush starts a prefetch only if
+its lookup still allocates an entry, which the Dentil-L1I interface
+specification, section 4.3, leaves free.
+
+The candidate is the next line, L+1 modulo 2^33. The adder drops its carry,
+so the next line of 0x1_FFFF_FFFF is line 0, which is probed and requested
+like any other line. The candidate is loaded into the probe register at
+e(a+2) when the register is empty and slot 4 is FREE in cycle a+2, and it is
+dropped otherwise. The register keeps its line until the end of the probe's
+compare cycle, whether or not the probe sends a request. Only the probe
+allocates slot 4, so one probe at most is in flight and slot 4 is still FREE
+when it compares.
+
+12.2 Probe
+----------
+
+The probe is the lowest-priority owner of a tag cycle. The owner table of
+section 3.3 gains the row below.
+
+=============  ==========================================  =====================
+Owner          Tag cycles                                  Data cycles
+=============  ==========================================  =====================
+Probe          its tag read, d+2                           none
+=============  ==========================================  =====================
+
+The probe is chosen in cycle d, from registers, when the probe register is
+valid, no probe is in flight, the tag sweep has ended and no fill,
+invalidation, replay or new fetch takes tag cycle d+2. Its stages are listed
+below.
+
+=====  ==========================================  ============================
+Cycle  Work                                        Registered at its end
+=====  ==========================================  ============================
+d      owner decision                              probe owns tag cycle d+2
+d+1    none, in step with a fetch's transfer       none
+d+2    tag address, set of L+1, from the probe     four tag banks read
+       register
+d+3    four tag compares, compare of L+1 with      slot 4 in REQ with L+1, or
+       the busy miss entries                       the candidate dropped, and
+                                                   the probe register cleared
+=====  ==========================================  ============================
+
+The candidate is dropped when a valid tag of the set equals L+1, or when a
+miss entry in state REQ, WAIT or FILLING holds L+1, poisoned or not.
+Otherwise slot 4 is allocated with the line, an empty waiting mask and clear
+poison flags. The probe reads no data bank and touches no PLRU bits.
+
+The compare in cycle d+3 sees every allocation and merge registered before it,
+as the compare of a lookup in cycle a+2 does. No lookup compares in cycle d+3,
+because tag cycle d+2 is the probe's, so the miss entries take at most one
+lookup or probe result a cycle. A lookup that compares in cycle d+4 or later
+sees slot 4. A fill of L+1 already under way is always caught. Its entry is
+FILLING up to its tag write in tag cycle t+4, and tag cycles t+3 and t+4 are
+the fill's, so a probe that reads at t+2 or earlier finds the entry and one
+that reads at t+5 or later finds the tag. A fill whose entry was poisoned
+writes no tag, and a later probe may then request the line again.
+
+The probe takes only tag cycles that no request owns and reads no data bank,
+so the hit latency of section 3.2 holds and no fetch grant is delayed. A
+probe can wait any number of cycles for a free tag cycle, and misses in that
+time start no prefetch. With the candidate loaded at e(a+2), the earliest
+probe has d = a+3 and allocates slot 4 at e(a+6).
+
+12.3 Prefetch entry and miss port
+---------------------------------
+
+Slot 4 is a fifth miss entry with the states, poison flags and four-bit
+waiting mask of section 3.5. It belongs to no port and is never an orphan.
+Demand lookups compare it as they compare slots 0 to 3. Rule 1 replays a
+request for a line that slot 4 is filling, and rule 2 merges a request into
+slot 4 while it holds the line in state REQ or WAIT without poison. Rules 3
+and 4 concern the port's own slot and are unchanged. At most one unpoisoned
+entry of a partition holds a line, slot 4 included. The compare with slot 4
+runs beside the other four in cycle a+2 and adds one input to the merge and
+replay terms of the tag-compare path (section 9.3). The invalidation probe
+compares slot 4 with the other busy entries in its cycle P (section 3.7).
+
+The miss port presents one request at a time and never withdraws it, as in
+the base. When it chooses its next request it takes a demand entry in state
+REQ (slots 0 to 3 in round-robin order) if there is one, and slot 4 only when
+no demand entry is in REQ. Slot 4 is shown with ``miss_tag`` 4 and
+``miss_type`` 1, or with ``miss_type`` 0 when its mask is not empty at the
+choice.
+
+A presented prefetch is promoted by the rule below.
+
+* In every cycle x in which the pins show slot 4 with type 1, the partition
+  checks whether a demand entry is in state REQ or slot 4's mask is not
+  empty, both as registered at e(x-1).
+* If either holds, ``miss_type`` is 0 from cycle x+1 until the request leaves
+  the pins. It never returns to 1, even when the merged port is flushed.
+* A merge or an allocation whose lookup compares in cycle a+2 is therefore
+  shown as type 0 from cycle a+4.
+
+Promotion is the one change of a miss field before its transfer that the
+interface allows. Only ``miss_type`` of slot 4 changes, and only from 1 to 0.
+The transfer is unchanged. After a transfer in cycle m, slot 4 is in WAIT from
+e(m+1), the pins may still show it in cycle m+1, possibly with type 0, and the
+next request is presented from cycle m+2.
+
+12.4 Miss arbiter
+-----------------
+
+The arbiter keeps eligibility as in section 4.4. A request is eligible when
+it is presented, its cluster is not left out after its last grant and the
+outstanding bit of its tag is clear. The grant goes to the first eligible
+request of type 0 after the last granted cluster in round-robin order, and to
+the first eligible request of type 1 only when no request of type 0 is
+eligible. One pointer serves both classes and moves on every grant.
+
+The decision reads the type from the same view of the pins as the valid and
+tag it already uses (section 4.4), which for clusters 0 to 3 passes the
+mid-strip slice and is older. The type that goes into the granted-miss queue,
+and on to the filter and L2, is taken from the pins in the transfer cycle m
+with the address and tag, for clusters 0 to 3 through the slice. A type can
+only fall from 1 to 0, so a request granted as a demand request always goes on
+as type 0. A request granted as a prefetch goes on as type 0 when its
+promotion reached the pins by cycle m and as type 1 otherwise. A promotion
+first shown in cycle m+1 is not seen by the top, which is harmless because a
+merged port is served by the fill whatever its type and a demand entry behind
+it is presented from cycle m+2.
+
+A promoted request is a demand request for the arbiter from the first decision
+whose view shows type 0. In the decisions from then on, each other cluster is
+granted at most once before it. A demand miss therefore waits behind a
+prefetch of its own partition for the promotion, for the grants already
+decided when the view first shows type 0 and for at most seven further grants,
+together with the cycles in which the granted-miss queue has no room or the
+tag is outstanding. Without the promotion it would wait for as long as other
+clusters present demand misses.
+
+The arbiter of the final revision differs from the base in two points:
+
+* the type of each request enters the decision, from the same view as its
+  valid and tag
+* the round robin grants type 0 before type 1, with one pointer
+
+Everything else stays. The arbiter still grants at most once every two
+cycles, leaves a cluster out after its grant for the same cycles, grants only
+while the granted-miss queue has room for the grants in flight, checks the
+outstanding bits of all 64 tags (tag {cluster, 4} among them), captures the
+fields in the same cycles and keeps the queue in grant order. The slices
+already carry ``miss_type``.
+
+The base partition drives ``miss_type`` and ``miss_tag[2]`` low. The top's
+timing constraints of the base set both constant by case analysis, and the
+partition's sign-off configuration allows them as constant outputs. Both fall
+away in the final revision, where these pins carry the prefetch.
+
+12.5 Filter and L2
+------------------
+
+The filter looks up a type-1 request as it looks up a demand miss (section
+4.5).
+A hit sets the cluster's presence bit, and a miss allocates a way, evicting a
+victim when the set is full, and sets the bit. The bit is needed because the
+prefetched line is cached, and the filter must cover it for uploads and
+victims. A prefetch can therefore evict a filter entry and back-invalidate
+another cluster's line, as a demand miss can. A prefetch takes a filter slot
+like any miss, and the filter still starts at most one lookup every two
+cycles.
+
+The L2 request of a prefetch has ``l2_req_type`` 1, or 0 when it was promoted
+by its transfer, and ``l2_req_tag`` {cluster, 4}. ``l1i_l2_tags`` keeps tag
+{cluster, 4} like the demand tags, through a core reset as well. L2 must
+return every request it takes, of either type. It may serve a type-1 request
+after type-0 requests taken later, but never hold it without bound, because a
+demand miss can merge with a prefetch after its transfer.
+
+12.6 Fill of a prefetched line
+------------------------------
+
+A fill with ``fill_tag`` 4 follows section 3.4. In cycle t+1 the PLRU of the
+set chooses the victim way and is touched at once, as for a demand fill, so
+the prefetched line becomes the most recently used of its set. The
+touch is kept because a second fill to the same set must choose another way
+(review finding R9). The victim way's valid bit is cleared in tag cycle t+3,
+``{1, tag}`` is written in tag cycle t+4 unless slot 4 is poisoned, and the
+beats are written at e(t+5) and e(t+6). Fetches are held off the fill's tag
+and data cycles as for any fill (section 3.3).
+
+The mask and poison flags of slot 4 go into the fill register at e(t+4), when
+slot 4 frees. The beats are delivered to the ports of the mask as in section
+3.6. A fill with an empty mask delivers nothing.
+
+12.7 Prefetch against other requests
+------------------------------------
+
+The outcomes where a prefetch meets another request or a reset are given
+below. Those seen at the pins are also listed in the Dentil-L1I interface
+specification, section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Demand miss on the line of slot 4
+     - While slot 4 is in REQ or WAIT without poison the port merges with it,
+       which promotes it if it is still presented with type 1, and the port's
+       ops come from the prefetch fill as in section 3.6. While slot 4 is
+       FILLING the request is replayed and hits after the tag write. A
+       demand miss looked up before the probe's compare makes the probe drop
+       the candidate. One request goes out for the line in every case.
+   * - Demand miss on another line while slot 4 is presented with type 1
+     - The demand entry in REQ promotes slot 4, and the demand request is
+       presented from cycle m+2 after slot 4's transfer in cycle m.
+   * - Flush of a port merged with slot 4 (``fetch_flush``)
+     - The port leaves slot 4's mask and the copy in the fill register, and
+       none of its request's ops reach it after cycle f+1. The probe
+       register, slot 4 and a promoted type stay as they are.
+   * - Upload invalidation of the line in slot 4, before its fill returns
+     - The invalidation's probe compares slot 4 with the other busy entries
+       in its probe cycle P and sets ``upload_poison``. A poisoned slot 4 in
+       REQ still sends its request, as a poisoned demand entry does. Its fill
+       writes no tag and delivers nothing, and merged ports replay and miss
+       again.
+   * - Upload invalidation while the fill of slot 4 returns
+     - A probe at t+2 or earlier poisons slot 4 as above. A probe after t+4
+       finds the new tag and clears it. The line is not cached once the
+       acknowledge is given.
+   * - Upload invalidation of the line in the probe register
+     - The probe register is not compared. A slot 4 allocated at e(P-1) or
+       earlier is found and poisoned. One allocated at e(P) or later is
+       presented after the invalidation's transfer, so its filter lookup
+       follows the upload line's and L2 returns the new code.
+   * - Back-invalidation (victim of the filter) of the line in slot 4
+     - The probe sets ``victim_poison``. The fill writes no tag, delivers its
+       ops once to the ports merged by then, and later lookups allocate an
+       entry of their own instead of merging.
+   * - Core reset alone, slot 4 outstanding
+     - The partition clears slot 4, the probe register and the miss port. A
+       prefetch already sent to L2 stays outstanding as stale in
+       ``l1i_l2_tags`` and its response is dropped, and one granted but not
+       sent is forgotten (section 4.9). The arbiter grants no request on tag
+       {cluster, 4} until the stale response has been dropped, so the
+       partition's next prefetch, and any demand request behind it, wait for
+       that response.
+   * - Control reset alone
+     - The prefetcher is in the core domain and is not affected.
+   * - Power-on reset
+     - Everything is cleared, ``l1i_l2_tags`` included, and no response is
+       owed across it.
+
+12.8 Verification
+-----------------
+
+The prefetch model of section 11.4 checks the rules of this section at the
+level of messages, and each of its counterexamples is a directed case. The
+bench of the final revision adds the run ``+test=prefetch`` with the cases
+below. Line A is 0x0_0000_0100 unless a case says otherwise, so A+1 lies in
+the next partition set and the next filter set. "Clusters 1 to 7 busy" means
+that every port of clusters 1 to 7 fetches a new line whenever it is idle,
+``l2_req_ready`` is high and L2 answers each request after 30 cycles, which
+keeps a demand request presented at every other cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - next line
+     - Cluster 0 port 0 fetches A, cold. After its ops, port 1 fetches A+1.
+     - ``l2_req`` shows {0, 0} type 0 for A, then {0, 4} type 1 for A+1.
+       Port 1 hits within 5 cycles.
+   * - wrap
+     - Port 0 fetches line 0x1_FFFF_FFFF, cold.
+     - {0, 4} type 1 for line 0.
+   * - next line cached (``PROBE_READS_TAGS``)
+     - Port 1 fetches A+1 and is served, and 16 cycles later port 0 fetches
+       A.
+     - No request for A+1.
+   * - next line outstanding (``PROBE_SEES_ENTRIES``)
+     - Port 0 fetches A in cycle a, and port 1 fetches A+1 in cycle a+1,
+       a+2 or a+3, one run each.
+     - One request for A+1, on tag {0, 1} with type 0, none on {0, 4}. Both
+       ports get their ops.
+   * - merge and replay (``LOOKUP_SEES_PREFETCH``)
+     - Port 0 fetches A. L2 holds {0, 4} for 100 cycles. Port 1 fetches A+1
+       while {0, 4} waits for L2, in another run while {0, 4} is still
+       presented (``l2_req_ready`` low), and in further runs with its lookup
+       in each cycle from the header t of {0, 4} to t+4.
+     - One request for A+1. Port 1 gets A+1's ops from the {0, 4} fill, or
+       hits after t+4.
+   * - one prefetch
+     - Port 0 fetches A and port 1 fetches C (0x0_0000_0300) in the next
+       grant. After {0, 4} has filled, port 2 fetches D (0x0_0000_0500).
+     - A+1 and D+1 are prefetched, C+1 is not.
+   * - back-invalidated prefetch (``INV_SEES_PREFETCH``)
+     - Port 0 fetches A. L2 holds {0, 4} for 300 cycles. Once {0, 4} has
+       been looked up, clusters 1 to 7 in turn fetch one line each of A+1's
+       filter set (A+1 plus k x 0x200, k = 1 to 7) until the filter evicts
+       A+1. After the acknowledge, L2 returns A+1. A+1 is then uploaded with
+       new code and launched, and port 0 fetches A+1.
+     - Cluster 0 gets the new code of A+1. The fill of {0, 4} wrote no tag.
+   * - upload against a prefetch
+     - Port 0 fetches A. An upload of A+1 is timed, one run each, so that
+       its invalidation probes cluster 0 while {0, 4} is presented, while it
+       waits for L2, in each cycle from t to t+4 and after t+4. Launch, then
+       port 0 fetches A+1.
+     - New code of A+1. Every acknowledge returns and the upload closes.
+   * - flush of a merged port (``FLUSH_CLEARS_PREFETCH``)
+     - Port 0 fetches A. L2 holds {0, 4} for 100 cycles. After A's ops,
+       port 0 fetches A+1, which merges, and is flushed in cycle f. Port 0
+       fetches E (0x0_0000_0700) in cycle f+1.
+     - No pair of A+1 at port 0 after cycle f+1. E's ops arrive. A+1 hits
+       afterwards.
+   * - promotion on merge (``PROMOTE_ON_MERGE``)
+     - Clusters 1 to 7 busy. Port 0 fetches A and is flushed before its
+       request's transfer, then fetches A+1, which merges with slot 4 behind
+       the orphan. In a second run port 0 is not flushed and fetches A+1
+       after A's ops, while {0, 4} is presented with type 1.
+     - Cluster 0's ``miss_type`` is 0 from the cycle given in section 12.3.
+       No other cluster has more than two transfers between that cycle and
+       the transfer of {0, 4}. Port 0 gets A+1's ops.
+   * - promotion on queue (``PROMOTE_ON_QUEUE``)
+     - Clusters 1 to 7 busy. Port 0 fetches A. After A's ops, with {0, 4}
+       presented with type 1, port 0 fetches C (0x0_0000_0300), cold.
+     - {0, 4} is promoted and transferred, then {0, 0} for C. No other
+       cluster has more than two miss transfers between C's fetch transfer
+       and the transfer of {0, 4}, nor between that and the transfer of C's
+       miss. Every op matches the reference model.
+   * - core reset with a prefetch at L2 (``PREFETCH_TAG_HELD``)
+     - Port 0 fetches A. L2 takes {0, 0} and {0, 4} and holds both
+       responses. ``rst_core_n`` is low for 16 cycles. After the sweeps port
+       0 fetches C (0x0_0000_0300), and after C's ops port 1 fetches C+1. L2
+       returns A's stale response 100 cycles after the sweeps, the stale
+       response of A+1 300 cycles after them, and other requests after 30
+       cycles.
+     - No ``l2_req`` on {0, 0} before A's stale response and none on {0, 4}
+       before A+1's stale response has been taken. C and C+1 reach the ports
+       with their own code.
+   * - type at the transfer
+     - Clusters 1 to 7 busy. Port 1 of cluster 0 fetches C while {0, 4} is
+       presented with type 1, with its transfer swept over the cycles around
+       the transfer of {0, 4}.
+     - On every transfer, in every run, ``l2_req_type`` equals cluster 0's
+       ``miss_type`` at its pins in the transfer cycle.
+   * - victim choice
+     - Four lines of A+1's partition set (A+1 plus k x 0x40, k = 1 to 4) are
+       cached in cluster 0. Port 0 fetches A, and port 1 fetches A+1 plus
+       0x140, timed by L2 so that its header follows the {0, 4} header at
+       t+2. Then each of the six lines is fetched once.
+     - A+1 and A+1 plus 0x140 hit. Of the four older lines, the two in the
+       ways that the PLRU named miss and the other two hit.
+   * - other resets
+     - A control reset alone, and in another run a power-on reset, while
+       {0, 4} waits for L2.
+     - After the control reset the prefetch completes and A+1 hits. After
+       the power-on reset the bench's L2 drops what it owed and every later
+       op matches.
+   * - flush at the trigger
+     - Port 0 fetches A and is flushed in each cycle from its transfer to its
+       miss decision, one run each.
+     - A request for A+1 is sent exactly when one for A is sent.
+
+The bench classes a request as a hit only when no fill can have evicted its
+line, and it counts prefetch fills among these. The figures of section 11.3
+are measured again with the prefetcher, and the hit latency and the filter
+rate must still meet their goals.
 
 13 Status
 =========

@@ -16,11 +16,21 @@ VARIANTS := messages-VICTIM_DELIVERS_ONCE messages-PROBE_SEES_FILLING \
             messages-UPLOAD_WAITS_VICTIM filter_pipeline-SAME_SET_BYPASS \
             filter_pipeline-RESERVE_FOR_COMPARE filter_pipeline-UPLOAD_BEHIND_MISS
 
-.PHONY: all variants clean $(MODELS) $(VARIANTS)
+# Next-line prefetch of the final revision
+FINAL_MODELS   := prefetch
+FINAL_VARIANTS := prefetch-PROBE_READS_TAGS prefetch-PROBE_SEES_ENTRIES \
+                  prefetch-LOOKUP_SEES_PREFETCH prefetch-INV_SEES_PREFETCH \
+                  prefetch-FLUSH_CLEARS_PREFETCH prefetch-PROMOTE_ON_MERGE \
+                  prefetch-PROMOTE_ON_QUEUE prefetch-PREFETCH_TAG_HELD
+
+.PHONY: all variants final final-variants clean $(MODELS) $(VARIANTS) \
+        $(FINAL_MODELS) $(FINAL_VARIANTS)
 .SECONDARY:
 .NOTPARALLEL:
 
 all: $(MODELS)
+
+final: $(FINAL_MODELS)
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -40,6 +50,10 @@ $(BUILD)/filter_pipeline_sets.m: filter_pipeline.m
 	sed -e 's/^\(  WAYS *: \)2;/\11;/' -e 's/^\(  SETS *: \)1;/\12;/' $< > $@
 	grep -q '^  WAYS *: 1;' $@ && grep -q '^  SETS *: 2;' $@
 
+$(BUILD)/prefetch.m: prefetch.m
+	mkdir -p $(BUILD)
+	cp $< $@
+
 # ----------------------------------------------------------------------------
 # Verifiers
 # ----------------------------------------------------------------------------
@@ -55,7 +69,7 @@ $(BUILD)/%: $(BUILD)/%.c
 # ----------------------------------------------------------------------------
 
 # A verifier passes only when it exits 0 within the limit and reports no error.
-$(MODELS): %: $(BUILD)/%
+$(MODELS) $(FINAL_MODELS): %: $(BUILD)/%
 	@start=$$(date +%s); \
 	timeout $(TIME_LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1; status=$$?; \
 	end=$$(date +%s); \
@@ -74,10 +88,20 @@ messages-UPLOAD_WAITS_VICTIM_MESSAGE         := no old code cached after the lau
 filter_pipeline-SAME_SET_BYPASS_MESSAGE      := compare input differs from the sequential filter
 filter_pipeline-RESERVE_FOR_COMPARE_MESSAGE  := victim buffer overflow
 filter_pipeline-UPLOAD_BEHIND_MISS_MESSAGE   := upload line completes while a cluster holds it uncounted
+prefetch-PROBE_READS_TAGS_MESSAGE            := a line cached in two ways
+prefetch-PROBE_SEES_ENTRIES_MESSAGE          := one unpoisoned miss a line
+prefetch-LOOKUP_SEES_PREFETCH_MESSAGE        := one unpoisoned miss a line
+prefetch-INV_SEES_PREFETCH_MESSAGE           := presence covers every cached line
+prefetch-FLUSH_CLEARS_PREFETCH_MESSAGE       := ops delivered to a port with no request waiting
+prefetch-PROMOTE_ON_MERGE_MESSAGE            := a demand miss is passed by at most one other grant
+prefetch-PROMOTE_ON_QUEUE_MESSAGE            := a demand miss is passed by at most one other grant
+prefetch-PREFETCH_TAG_HELD_MESSAGE           := fill header for another line
 
 variants: $(VARIANTS)
 
-$(VARIANTS):
+final-variants: $(FINAL_VARIANTS)
+
+$(VARIANTS) $(FINAL_VARIANTS):
 	@model=$(word 1,$(subst -, ,$@)); constant=$(word 2,$(subst -, ,$@)); \
 	mkdir -p $(BUILD); \
 	sed "s/^\(  $$constant *: \)true;/\1false;/" $$model.m > $(BUILD)/$@.m; \

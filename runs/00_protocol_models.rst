@@ -44,3 +44,45 @@ buffer ran past five minutes. The message model has one port and one miss
 entry a cluster (no merge, flush or orphan), one upload of one line, and the
 tag write and delivery in one step. Liveness is checked only as the goal
 staying reachable and the bound of two misses a fetch.
+
+Prefetch model of the final revision
+====================================
+
+``make -C model final final-variants`` ran the prefetch model of the final
+revision (``model/prefetch.m``) with the same rumur, the same compile flags
+and two threads. The model passed and every variant failed with its expected
+property, in 2 min 47 s for the whole run::
+
+  PASS prefetch: 6921972 states, 36192238 rules fired in 116s, 116 s wall
+
+========================  ====================================================  =====
+Fix switched off          Property that failed                                  Steps
+========================  ====================================================  =====
+PROBE_READS_TAGS          a line cached in two ways                             21
+PROBE_SEES_ENTRIES        one unpoisoned miss a line                            8
+LOOKUP_SEES_PREFETCH      one unpoisoned miss a line                            8
+INV_SEES_PREFETCH         presence covers every cached line                     19
+FLUSH_CLEARS_PREFETCH     ops delivered to a port with no request waiting       14
+PROMOTE_ON_MERGE          a demand miss is passed by at most one other grant    12
+PROMOTE_ON_QUEUE          a demand miss is passed by at most one other grant    14
+PREFETCH_TAG_HELD         fill header for another line                          20
+========================  ====================================================  =====
+
+The first form of the model, with a granted-miss queue of two entries and
+any number of flushes and core resets, explored 16.9 million states in 106 s
+and had not finished its liveness pass at 300 s. The queue was cut to one
+entry and a run was given one flush and one core reset, which gives the
+figures above. Without the core reset, a queue of two entries passed with
+6,351,657 states in 124 s, a run made by hand and not one of the targets.
+
+The two promotion variants show the starvation of review case C6 as a safety
+property. The other clusters pass the waiting demand miss a second time.
+The partition's request stays at type 1 in those variants, so each further
+demand miss of the other clusters would pass it again. The cycle timing of the probe, the
+promotion and the type capture is not in the model and is left to the bench
+cases of the Dentil-L1I specification, section 12.8.
+
+``make -C model all variants final final-variants`` was run again after the
+Makefile gained the final targets, in 6 min 36 s. The base models gave the
+same state counts (275,884, 1,195,532 and 229,931) and the same
+counterexamples as above, and the prefetch model the same figures in 124 s.
