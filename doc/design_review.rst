@@ -10,7 +10,10 @@ plan alone, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R10 come from that review. Cases C1 to C6 were found later by
 the same method and held against the plan. All fixes are part of the
 Dentil-L1I specification and the Dentil-L1I interface specification. C6
-concerns the final RTL drop, which is not built.
+concerns the final RTL drop. Findings P1 to P3 come from a review of the
+drop's specification (Dentil-L1I specification, section 12), worked from the
+requirements and the two specifications alone by a reviewer who had no part
+in it.
 
 The findings, their fixes and the runs that cover them are listed below.
 
@@ -146,9 +149,41 @@ The findings, their fixes and the runs that cover them are listed below.
      - A waiting prefetch cannot be withdrawn, and with demand first it can
        block its own cluster's demand misses without bound.
      - serious, final drop
-     - Not built. The drop must let the partition change a waiting request's
-       ``miss_type`` from 1 to 0, and the arbiter and slices must follow.
-     - none in the base, since the prefetcher is not built
+     - A presented prefetch is promoted to type 0 when a demand miss merges
+       with it or queues behind it, and the arbiter takes the type of the
+       transfer cycle (specification, section 12.3 and 12.4).
+     - prefetch model, variants without the promotion fail; bench cases of
+       section 12.8 in the final revision
+   * - P1
+     - Cluster 0's ports 0 to 3 miss lines A and B1 to B3, so slot 4 holds
+       A+1 in REQ behind three demand entries. Port 0 then fetches A+1 and
+       merges into slot 4, which is not on the pins and is not promoted.
+       Ports 1 to 3 miss again each time they are served, so every choice of
+       the miss port finds a demand entry in REQ, and port 0 waits without
+       bound.
+     - serious, final drop
+     - Slot 4 carries a promoted flag, set by any merge into it while in
+       REQ. A promoted slot 4 is a demand request for the miss port's round
+       robin (section 12.3).
+     - bench case of section 12.8 with three ports missing behind a merged
+       prefetch; the prefetch model has one port and cannot show it
+   * - P2
+     - A fill's victim choice in cycle 201 and two hits on the same set in
+       cycles 202 and 203 point the tree back at the first fill's way, so a
+       second fill chosen in cycle 205 replaces the line written in 204.
+     - minor
+     - The rule of R9 is stated for victim choices with at most one touch of
+       the set between them, in both specifications. No design change.
+     - ``+test=review`` R9 case (fill headers two cycles apart)
+   * - P3
+     - A fetch whose lookup waits for its orphaned slot and later allocates
+       in a replay promotes the prefetch long after cycle a+4, which the
+       interface specification promised.
+     - minor
+     - The promotion time is counted from the compare cycle c of the lookup
+       or replay that merges or allocates: type 0 from c+2 (both
+       specifications).
+     - bench case of section 12.8 with a replayed allocation
 
 2 Checked and found sound
 =========================

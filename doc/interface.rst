@@ -348,11 +348,13 @@ Field           Base                Final revision
 ==============  ==================  ============================================
 
 In the final revision a partition presents a waiting demand request before
-its prefetch, and it has at most one prefetch outstanding. A presented
-prefetch is promoted to a demand request when a demand miss of the partition
-merges with it or queues behind it. A fetch transferred in cycle a whose
-lookup does either shows ``miss_type`` 0 at the pins from cycle a+4, unless
-the prefetch has left the pins by then. This change from 1 to 0 is the only
+its prefetch, and it has at most one prefetch outstanding. A prefetch that a
+demand miss of the partition has merged with counts as a demand request, and
+a presented prefetch is promoted to one when a demand miss merges with it or
+queues behind it. A lookup or replay that does either and compares in cycle c
+shows ``miss_type`` 0 at the pins from cycle c+2 (a+4 for a fetch transferred
+in cycle a that merges or allocates at its first lookup), unless the prefetch
+has left the pins by then. This change from 1 to 0 is the only
 change of a miss field before its transfer, and the type never returns to 1.
 The top takes ``miss_type`` from the pins in the transfer cycle m, like the
 other fields, and a change first shown in cycle m+1 does not reach it.
@@ -663,7 +665,11 @@ partition's pins, and i is the cycle of an invalidation transfer.
      - They are taken one at a time. The second is not transferred before the
        first's acknowledge.
    * - Two fills to one set in a row
-     - They replace different ways, and both lines hit afterwards.
+     - They replace different ways, and both lines hit afterwards, when at
+       most one hit or victim choice touches the set between their two victim
+       choices (as for fill headers two cycles apart). With more touches
+       between them the replacement bits may point at the first fill's way
+       again, and the second fill may replace it.
    * - A hit and a victim choice on one set in one cycle
      - The victim is chosen from the replacement bits as they stood before
        that cycle. The hit's update is applied first, then the victim's.

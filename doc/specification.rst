@@ -183,7 +183,10 @@ conflicting fetch can be granted.
 The fill proceeds in these steps:
 
 * In cycle t+1 the PLRU of the set chooses the victim way and is touched at
-  once. A second fill to the same set then chooses another way.
+  once. A second fill to the same set then chooses another way, provided
+  at most one hit or victim choice touches the set between the two choices.
+  With more touches between them, the tree can point back at the first
+  fill's way (review finding P2).
 * In tag cycle t+3 the victim way's valid bit is cleared.
 * In tag cycle t+4 ``{1, tag}`` of the new line is written into the victim
   way, unless the miss entry is poisoned.
@@ -1096,12 +1099,18 @@ runs beside the other four in cycle a+2 and adds one input to the merge and
 replay terms of the tag-compare path (section 9.3). The invalidation probe
 compares slot 4 with the other busy entries in its cycle P (section 3.7).
 
+Slot 4 carries a promoted flag, cleared when the slot is allocated. The flag
+is set at e(c) by a lookup or replay that compares in cycle c and merges into
+slot 4 while it is in REQ, whether or not slot 4 is on the pins, and by the
+promotion rule below. It is never cleared before the slot is freed, even when
+the merged port is flushed.
+
 The miss port presents one request at a time and never withdraws it, as in
-the base. When it chooses its next request it takes a demand entry in state
-REQ (slots 0 to 3 in round-robin order) if there is one, and slot 4 only when
-no demand entry is in REQ. Slot 4 is shown with ``miss_tag`` 4 and
-``miss_type`` 1, or with ``miss_type`` 0 when its mask is not empty at the
-choice.
+the base. When it chooses its next request it takes, in round-robin order,
+a demand entry in state REQ (slots 0 to 3) or slot 4 in REQ with its promoted
+flag set, and an unpromoted slot 4 only when none of those is waiting. A
+promoted slot 4 is thus a demand request for the miss port. Slot 4 is shown
+with ``miss_tag`` 4 and ``miss_type`` 0 when promoted, else 1.
 
 A presented prefetch is promoted by the rule below.
 
@@ -1109,9 +1118,15 @@ A presented prefetch is promoted by the rule below.
   checks whether a demand entry is in state REQ or slot 4's mask is not
   empty, both as registered at e(x-1).
 * If either holds, ``miss_type`` is 0 from cycle x+1 until the request leaves
-  the pins. It never returns to 1, even when the merged port is flushed.
-* A merge or an allocation whose lookup compares in cycle a+2 is therefore
-  shown as type 0 from cycle a+4.
+  the pins.
+* A merge into slot 4, or an allocation of a demand entry, by a lookup or
+  replay that compares in cycle c is therefore shown as type 0 from cycle
+  c+2. For a fetch that merges or allocates at its first lookup, c is a+2.
+
+A merge into a slot 4 that waits in REQ behind other demand entries needs the
+flag. Without it the other ports of the partition, each missing again as soon
+as it is served, can keep a demand entry in REQ at every choice of the miss
+port, and the merged port waits without bound (review finding P1).
 
 Promotion is the one change of a miss field before its transfer that the
 interface allows. Only ``miss_type`` of slot 4 changes, and only from 1 to 0.
@@ -1337,6 +1352,19 @@ keeps a demand request presented at every other cluster.
      - Cluster 0's ``miss_type`` is 0 from the cycle given in section 12.3.
        No other cluster has more than two transfers between that cycle and
        the transfer of {0, 4}. Port 0 gets A+1's ops.
+   * - merged prefetch behind demand misses (review finding P1)
+     - Clusters 1 to 7 busy. Cluster 0's ports 0 to 3 fetch A and B1 to B3
+       (0x0_0000_1000 plus k x 0x40, k = 0 to 2), cold, in consecutive
+       cycles. After A's ops port 0 fetches A+1, which merges with slot 4
+       while it waits in REQ. Ports 1 to 3 fetch a new cold line each time
+       they are served.
+     - {0, 4} is transferred with type 0 within two choices of cluster 0's
+       miss port after the merge. Port 0 gets A+1's ops.
+   * - promotion after a replay (review finding P3)
+     - Port 1 is flushed with its miss outstanding and fetches C while {0, 4}
+       is presented with type 1, so its lookup waits for its orphaned slot
+       and allocates in a replay that compares in cycle c.
+     - ``miss_type`` 0 from cycle c+2.
    * - promotion on queue (``PROMOTE_ON_QUEUE``)
      - Clusters 1 to 7 busy. Port 0 fetches A. After A's ops, with {0, 4}
        presented with type 1, port 0 fetches C (0x0_0000_0300), cold.
