@@ -74,6 +74,9 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/cts.sha,\
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha,\
   $(PARTITION_STAMPS)/cts.sha flow/scripts/pre_grt.tcl,))
 
+$(eval $(call content_stamp,$(PARTITION_STAMPS)/detail_route.sha,\
+  $(PARTITION_STAMPS)/route.sha flow/scripts/route_repair.tcl,))
+
 # Stages
 $(PARTITION_DIR)/1_synth.odb: $(PARTITION_STAMPS)/synth.sha
 	$(PARTITION_ORFS) DONT_USE_CELLS='$(PARTITION_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
@@ -93,7 +96,7 @@ $(PARTITION_DIR)/4_cts.odb: $(PARTITION_STAMPS)/cts.sha $(PARTITION_DIR)/3_place
 $(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_STAMPS)/route.sha $(PARTITION_DIR)/4_cts.odb
 	$(PARTITION_ORFS) do-5_1_grt
 
-$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/5_1_grt.odb
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_STAMPS)/detail_route.sha $(PARTITION_DIR)/5_1_grt.odb
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb

@@ -138,3 +138,6 @@ export GRT_LAYER_ADJUST        = 0.15
 
 # The router has settled by its tenth iteration on this block.
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Repair on the routed wires, then reroute the nets that changed
+export POST_DETAIL_ROUTE_TCL   = $(PARTITION_SCRIPTS)/route_repair.tcl

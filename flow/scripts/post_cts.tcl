@@ -32,6 +32,44 @@ estimate_parasitics -placement
 # that, so they are freed for this repair only.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
+# op_ready is the one input without an edge register, and its pin net feeds
+# the head select of every pair of its port. A hold cell there delays the
+# setup-critical select as well (run 16: an HB4 of 154 ps at SS, -21.1 ps on
+# 66 endpoints), so the pin nets are kept free of new cells and hold repair
+# has to delay only the branches to the few flops that need it.
+set_dont_touch [get_nets {op_ready[*]}]
+
+repair_timing_helper
+
+# Head select drivers
+# The fanout limit splits each select net into buffers of up to 32 loads,
+# and the placement repair leaves some of them at x2 or x3 drive. Those on
+# op_ready paths get a driver sized for the load.
+set select_buffers {}
+foreach path [find_timing_paths -from [get_ports {op_ready[*]}] -path_delay max \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[string match {BUFx[23]_*} [get_property $cell ref_name]]} {
+      dict set select_buffers $cell 1
+    }
+  }
+}
+set select_resized 0
+foreach cell [dict keys $select_buffers] {
+  set inst [sta::sta_to_db_inst $cell]
+  set loads [expr {[llength [[[$inst findITerm Y] getNet] getITerms]] - 1}]
+  if {$loads > 8} {
+    replace_cell $cell BUFx6f_ASAP7_75t_L
+    incr select_resized
+  }
+}
+puts "Head select buffers resized: $select_resized"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
