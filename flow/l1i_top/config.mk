@@ -153,7 +153,7 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_EAST_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 
 # BUFx8 leaves, as in the partition: the stock BUFx24 went under every one of
-# the class table's 128 clock gates, which drive eight flops each. Buffers
+# the class table's 512 clock gates, which drive eight flops each. Buffers
 # every 100 um along the branches, so that the builder buffers the strip's
 # long branches itself.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
@@ -190,9 +190,21 @@ export CLOCK_LEAF_SLEW        = 45
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_grt.tcl
 export CLOCK_NDR_MIN_SPAN    = 40
+
+# The global router's cell on this platform, for the trunk corridors that
+# pre_grt.tcl keeps free and pre_drt.tcl hands to the trunk
+export TRUNK_GCELL           = 0.57
+export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_repair.tcl
+
+# No repair at global route: the trunk's global route detours round its own
+# corridors, so its parasitics there are not those of the routed trunk, and
+# hold repair chased misses that the routed layout does not have (run 14).
+# Repair follows the detailed route instead (route_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_LAYER_ADJUST      = 0.15
 export GRT_M2_ADJUST         = 0.55
 export GRT_M3_ADJUST         = 0.35

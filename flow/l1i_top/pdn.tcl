@@ -48,8 +48,13 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ----------------------------------------------------------------------------
 # Filter banks
 # ----------------------------------------------------------------------------
-# The banks' M4 supply bars meet the top's M5 straps, which run over them.
+# The banks' M4 supply bars reach the grid through M5 straps of their own,
+# three of each net across a bank, joined to the top's M6 straps. With only the
+# top's 5.4 um pitch, one M5 strap of each net crossed a bank and the banks
+# of the east edge dropped 2.6% (run 13), against under 0.9% elsewhere.
 define_pdn_grid -macro -cells fakeram7_256x32 -name filter_bank -voltage_domains CORE \
     -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
                $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid filter_bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.8
 add_pdn_connect -grid filter_bank -layers {M4 M5}
+add_pdn_connect -grid filter_bank -layers {M5 M6}

@@ -4,6 +4,10 @@
 
 source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 
+# The top's clock nets are routed on M5 to M7 (pre_grt.tcl), where the long
+# east-west wires of the trunk and the strip lie on M6.
+set_wire_rc -clock -layer M6
+
 # East column on a tree of its own
 # The partitions block the south of the die west of the east column, so the
 # tree builder's branch points for the column's registers fell in the strip

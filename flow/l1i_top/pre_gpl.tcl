@@ -2,11 +2,12 @@
 # pre_gpl.tcl  Placement padding of the opcode-class table
 # ============================================================================
 
-# The class table's 1,024 flops, their 128 clock gates and the four read
-# muxes were packed into about 45 x 34 um at 49% density (run 12), and its
-# gated clock nets then overflowed the global router's horizontal tracks
-# there by a factor of eight. Padding the table's flops and gates spreads
-# the block out before the tree is built.
+# A single class table's 1,024 flops, 128 clock gates and four read muxes
+# were packed into about 45 x 34 um at 49% density (run 12), and its gated
+# clock nets then overflowed the global router's horizontal tracks there by
+# a factor of eight. The table is now four copies of one read each, and
+# padding their flops and gates still spreads each copy out before the tree
+# is built.
 set table_cells [get_cells -quiet {u_predecode.g_class*}]
 if {[llength $table_cells] == 0} {
     utl::error FLW 950 "No cells of the opcode-class table found"

@@ -55,7 +55,11 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,\
   build/l1i_partition/clock_insertion_fast.txt,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
-  $(TOP_STAMPS)/cts.sha $(TOP_HOOKS)/pre_grt.tcl build/l1i_partition/6_final.gds,))
+  $(TOP_STAMPS)/cts.sha $(TOP_HOOKS)/pre_grt.tcl $(TOP_HOOKS)/trunk_corridors.tcl \
+  build/l1i_partition/6_final.gds,))
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
+  $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/route_repair.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -77,7 +81,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_PLACED)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
