@@ -391,6 +391,15 @@ specification, section 4.8.
 A response whose tag is stale (section 4.9) gets no header. Its beats still
 pass the delay, which is harmless without a header.
 
+A wire along the whole strip, about 800 um, takes 400 to 500 ps at the slow
+corner even when buffered. Every bus between the east column and the
+partitions therefore runs each leg from a register, and a signal that crosses
+the strip ends in a register or at most in the select of one, never in logic
+that decides something and sends it on (section 9.3). The fill bus already
+does so. It has no ready, its header and data leave the east column from
+registers, and the slice takes them straight from those registers, so it
+needs no further stage.
+
 4.4 Miss arbiter
 ----------------
 
@@ -399,12 +408,38 @@ grant every two cycles, and never a request whose tag still has its
 outstanding bit set (section 4.9). A grant is a single-cycle ``miss_ready``
 pulse as it reaches the partition pins, and the top captures the request's
 fields from the pins in that same cycle. For clusters 0 to 3 both the request
-and ``miss_ready`` pass the mid-strip slice, and the arbiter works on a copy
-one cycle old. Because the pins can still show a granted request in the cycle
-after its transfer, the arbiter leaves a cluster out of the round robin until
-its pins show the next request. Granted misses wait in a short queue for the
-filter, and the arbiter grants only while that queue has room for the grants
+and ``miss_ready`` pass the mid-strip slice.
+
+The arbiter works only on registers of the east column. The valid and tag of
+clusters 4 to 7 are registered there from the pins, and those of clusters 0
+to 3 from the slice, so the arbiter sees a copy one cycle old for clusters 4
+to 7 and two cycles old for clusters 0 to 3. The grant is registered where it
+is decided and copied, unchanged, into a second register that drives the pins
+of clusters 4 to 7 and the slice. The round robin, the outstanding check and
+the queue room thus stay inside the east column, and the wire across the
+strip runs from register to register both ways. Before, requests from up to
+400 um away fed the grant, which then travelled back to the partitions
+(global route of run 14, setup -118.6 ps on ``blocked`` and
+``ready_grant``). The two stages make ``miss_ready`` reach the pins two
+cycles after the decision for clusters 4 to 7 and three cycles after it for
+clusters 0 to 3, two cycles later than before counted from the request at
+the pins, and a granted miss reaches the queue four cycles after the
+decision.
+
+Because the pins can still show a granted request in the cycle after its
+transfer, the arbiter leaves a cluster out of the round robin until its copy
+shows a pin cycle at least two after the transfer, which is four cycles after
+the grant for clusters 4 to 7 and six for clusters 0 to 3. Granted misses
+wait in a queue of four for the filter, and the arbiter grants only while
+that queue has room for the grants of the last four cycles, which are still
 in flight.
+
+The miss port needs no skid buffer. The partition holds ``miss_valid`` and
+its fields until its grant and takes only single-cycle grants, so it is
+itself the buffer of its request, and the registered grant is a ready made in
+the east column from registers alone. The fields of the transfer cycle enter
+only a select, driven by a register of the arbiter, on their way into the
+queue.
 
 4.5 Snoop filter pipeline
 -------------------------
@@ -427,7 +462,9 @@ e(t+1)       four entries and compare results registered
 t+1 to t+2   hit, way choice, new presence vector, victim
 e(t+2)       write data, invalidations and L2 request registered,
              lookup k+1 reads its banks
-e(t+3)       the one changed way written
+e(t+3)       the one changed way written, L2 request queued,
+             invalidations registered again in the push register
+e(t+4)       invalidations written into the cluster queues
 ===========  =========================================================
 
 Lookup k-1 writes at e(t+1), after lookup k read at e(t). Lookup k therefore
@@ -454,7 +491,10 @@ A lookup starts only when it cannot overflow anything behind it. These
 conditions were settled with the filter pipeline model (section 11.4):
 
 * Each cluster's invalidation queue must have room for one invalidation of
-  this lookup and one of each lookup still in flight.
+  this lookup and one of each lookup still in flight, the one in the push
+  register included (section 4.6). The check is made in the cycle before the
+  start, from the queue count, the push register, the lookup in its compare
+  cycle and the one in its request cycle.
 * A miss lookup needs a free victim-buffer entry that no lookup in flight has
   reserved, and room in the L2 request queue.
 * An upload line equal to the line of a victim-buffer entry waits until that
@@ -473,12 +513,36 @@ until the sweep ends.
 The victim buffer has four entries, each a line and the presence vector still
 owed. A victim is back-invalidated in each cluster of its presence vector with
 ``inv_id`` 16 plus its index, and leaves the buffer when all those
-acknowledges are back. Invalidations to each cluster pass a queue of four
+acknowledges are back. Invalidations to each cluster pass a queue of three
 entries, and the head of the queue is presented on the invalidation port of
 the partition. The acknowledges, up to eight a cycle, are registered (clusters
 0 to 3 through the slice) and then decoded. An id below 16 decrements that
 upload entry's outstanding count and an id of 16 to 19 clears the cluster's
 bit in that victim entry.
+
+The invalidations of a lookup are registered in its update stage and again,
+unchanged, in a push register before they enter the queues. The compare
+cone thus ends in the east column, and the wire to a queue that the placer
+pulls towards the strip runs from register to register. Before, the cone of
+``compare_upload`` ran into the queue push of cluster 0 hundreds of microns
+away (routed top of run 13, setup -148.8 ps). The stage delays the
+invalidations of a lookup at every partition by one cycle, and the lookup
+start reserves queue room for it (section 4.5).
+
+No queue takes ``inv_ready`` from across the strip. The queue heads of
+clusters 4 to 7 drive their pins from flops, and a transfer is registered in
+the east column. Those of clusters 0 to 3 pass the mid-strip slice, whose
+register holds the transfer. Either way the queue pops in the cycle after
+the transfer, so after a transfer in cycle i the pins show the next
+invalidation, or ``inv_valid`` low, in cycle i+2 for clusters 4 to 7 and i+3
+for clusters 0 to 3. The partition keeps ``inv_ready`` low for three cycles
+after a transfer and takes the next invalidation only after the acknowledge,
+so the registered transfer costs no throughput. A two-entry skid buffer would
+add storage and nothing else: the queue head is already a register at the
+sender, the partition paces its readies, and two more places a cluster would
+have to be covered by the outstanding count of the upload table. The
+acknowledges have no ready, since the top always takes them, and each leg of
+theirs already runs from register to register.
 
 4.7 Upload table and launch hold
 --------------------------------
@@ -840,8 +904,18 @@ Data read                      data bank pair read (240 ps), then about 100 um
 Filter read                    240 ps access, bypass mux and 24-bit compares
 Filter update                  way choice and presence update, a full cycle
                                from registers
-Fill and invalidation buses    each leg, east column to the slice and slice to
-                               cluster 0, in one cycle
+Strip crossings                each leg of the fill, miss, invalidation and
+                               acknowledge buses, east column to the slice
+                               and slice to cluster 0, from a register into a
+                               register or its select in one cycle (section
+                               4.3)
+Invalidation push              the compare cone into the update registers of
+                               the east column, then register to register
+                               into the push register (section 4.6)
+Miss grant                     the east column's copies of the requests,
+                               outstanding check and round robin into the
+                               grant register, then register to register
+                               into its copy (section 4.4)
 Head select                    ``op_ready`` to the head pair flops, the cycle
                                less the 400 ps budget
 Class table read               a 1,024-bit table into ``ctl_rdata``, on the
@@ -1430,9 +1504,23 @@ failing test that called for it.
 =======  =========================  ============================================
 Commit   Unit                       Reason and change
 =======  =========================  ============================================
-pending  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
+e4dc080  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
                                     markers in the class table's block. The
                                     opcode-class table is split into four
                                     copies, one for each word of the beat, each
                                     with its own read (section 4.2).
+pending  ``l1i_filter``             routed top run 13, setup -148.8 ps compare
+                                    to invalidation push. The invalidations are
+                                    registered once more before the queues, the
+                                    lookup start reserves room for that stage,
+                                    and the transfers of clusters 4 to 7 are
+                                    registered before the queues pop (sections
+                                    4.5, 4.6).
+pending  ``l1i_miss_arbiter``       top run 14 global route, setup -118.6 ps on
+                                    ``blocked`` and ``ready_grant``. The
+                                    requests are registered in the east column
+                                    before the grant, and the grant is
+                                    registered again before it travels, with
+                                    hold-off and in-flight counts to match
+                                    (section 4.4).
 =======  =========================  ============================================

@@ -141,11 +141,14 @@ module l1i_filter (
 
   // Every resource check is made in the cycle before an issue slot and
   // registered, to keep the wide compares off the issue path. In that cycle
-  // the previous lookup is in its compare cycle, so its invalidations,
-  // victim and L2 request are known exactly, and the next lookup is in its
-  // request cycle and gets room reserved for whatever it may need. Entries
-  // freed in that cycle are seen one slot later.
+  // the lookup two slots back is in its compare cycle, so its invalidations,
+  // victim and L2 request are known exactly, the lookup three slots back is
+  // in the invalidation push register on its way to the queues, and the
+  // previous lookup is in its request cycle and gets room reserved for
+  // whatever it may need. Entries freed in that cycle are seen one slot
+  // later.
   logic [2:0] inv_count [8];
+  logic [7:0] inv_push;
   logic [2:0] l2_count;
   logic       inv_room_next;
   logic       inv_room;
@@ -165,7 +168,7 @@ module l1i_filter (
   always_comb begin
     inv_room_next = 1'b1;
     for (int cluster = 0; cluster < 8; cluster++) begin
-      if ((inv_count[cluster] + {2'b00, compare_inv_mask[cluster]} + {2'b00, request_valid}) >= 3'(INV_DEPTH)) begin
+      if ((inv_count[cluster] + {2'b00, inv_push[cluster]} + {2'b00, compare_inv_mask[cluster]} + {2'b00, request_valid}) >= 3'(INV_DEPTH)) begin
         inv_room_next = 1'b0;
       end
     end
@@ -558,7 +561,8 @@ module l1i_filter (
   logic        inv_queue_valid [8][INV_DEPTH];
   logic [32:0] inv_queue_line  [8][INV_DEPTH];
   logic [4:0]  inv_queue_id    [8][INV_DEPTH];
-  logic [7:0]  inv_push;
+  logic [32:0] inv_push_line;
+  logic [4:0]  inv_push_id;
   logic [7:0]  inv_pop;
   logic        inv_push_stay  [8][INV_DEPTH];
   logic        inv_push_shift [8][INV_DEPTH];
@@ -566,18 +570,49 @@ module l1i_filter (
   logic [32:0] inv_slice_line [4];
   logic [4:0]  inv_slice_id   [4];
   logic [3:0]  inv_slice_fire;
+  logic [7:4]  inv_east_fire;
 
-  assign inv_push = update_inv_mask;
+  // The push is registered once more in the east column, straight from the
+  // update registers, so that the compare cone ends there and the wire to a
+  // queue that the placer may pull towards the strip runs register to
+  // register. The lookup start reserves queue room for this stage too.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_push <= '0;
+    end else begin
+      inv_push <= update_inv_mask;
+    end
+  end
 
-  // Clusters 4 to 7 see the queue head at their pins. Clusters 0 to 3 see it
-  // through the slice, and their transfer is seen a cycle late, which the
-  // partition's three idle cycles after inv_ready cover.
+  always_ff @(posedge clk) begin
+    inv_push_line <= update_inv_line;
+    inv_push_id   <= update_inv_id;
+  end
+
+  // No queue takes inv_ready from across the strip. Clusters 4 to 7 see the
+  // queue head at their pins, and their transfer is registered in the east
+  // column. Clusters 0 to 3 see the head through the slice, whose register
+  // holds their transfer. Either way the queue pops a cycle after the
+  // transfer and shows the next invalidation by cycle i+2 (4 to 7) or i+3
+  // (0 to 3), which the partition's three idle cycles after inv_ready cover.
+  // The head is still valid when the east fire pops it; the AND with it
+  // only lets synthesis see that, and keeps the queue's AND-OR mapping.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_east_fire <= '0;
+    end else begin
+      for (int cluster = 4; cluster < 8; cluster++) begin
+        inv_east_fire[cluster] <= inv_queue_valid[cluster][0] & inv_ready[cluster];
+      end
+    end
+  end
+
   always_comb begin
     for (int cluster = 0; cluster < 4; cluster++) begin
       inv_pop[cluster] = inv_slice_fire[cluster];
     end
     for (int cluster = 4; cluster < 8; cluster++) begin
-      inv_pop[cluster] = inv_queue_valid[cluster][0] & inv_ready[cluster];
+      inv_pop[cluster] = inv_east_fire[cluster] & inv_queue_valid[cluster][0];
     end
   end
 
@@ -615,8 +650,8 @@ module l1i_filter (
   end
 
   // Each slot loads the new entry, the next slot or itself as one AND-OR.
-  // The pop comes late from inv_ready at the pins, so it enters only the
-  // three selects.
+  // The pop comes from a fire register, for clusters 0 to 3 in the slice
+  // half a strip away, so it enters only the three selects.
   logic inv_take_new  [8][INV_DEPTH];
   logic inv_take_next [8][INV_DEPTH];
   logic inv_take_hold [8][INV_DEPTH];
@@ -634,10 +669,10 @@ module l1i_filter (
   always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 8; cluster++) begin
       for (int slot = 0; slot < INV_DEPTH; slot++) begin
-        inv_queue_line[cluster][slot] <= (update_inv_line & {33{inv_take_new[cluster][slot]}})
+        inv_queue_line[cluster][slot] <= (inv_push_line & {33{inv_take_new[cluster][slot]}})
                                        | (inv_queue_line[cluster][(slot + 1) % INV_DEPTH] & {33{inv_take_next[cluster][slot]}})
                                        | (inv_queue_line[cluster][slot] & {33{inv_take_hold[cluster][slot]}});
-        inv_queue_id[cluster][slot]   <= (update_inv_id & {5{inv_take_new[cluster][slot]}})
+        inv_queue_id[cluster][slot]   <= (inv_push_id & {5{inv_take_new[cluster][slot]}})
                                        | (inv_queue_id[cluster][(slot + 1) % INV_DEPTH] & {5{inv_take_next[cluster][slot]}})
                                        | (inv_queue_id[cluster][slot] & {5{inv_take_hold[cluster][slot]}});
       end

@@ -37,6 +37,7 @@ module l1i_miss_arbiter (
   logic [3:0]  ready_slice;
   logic [3:0]  ready_late;
   logic [7:0]  ready_grant;
+  logic [7:0]  ready_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -45,7 +46,7 @@ module l1i_miss_arbiter (
       ready_late  <= '0;
     end else begin
       slice_valid <= miss_valid[3:0];
-      ready_slice <= ready_grant[3:0];
+      ready_slice <= ready_out[3:0];
       ready_late  <= ready_slice;
     end
   end
@@ -58,24 +59,31 @@ module l1i_miss_arbiter (
     end
   end
 
-  assign miss_ready = {ready_grant[7:4], ready_slice};
+  assign miss_ready = {ready_out[7:4], ready_slice};
 
   // --------------------------------------------------------------------------
   // Requests as seen by the arbiter
   // --------------------------------------------------------------------------
 
+  // The arbiter works only on registers of the east column. The requests of
+  // clusters 4 to 7 are registered there from their pins and those of
+  // clusters 0 to 3 from the slice, so no wire across the strip ends in the
+  // grant logic. The view is one cycle old for clusters 4 to 7 and two for
+  // clusters 0 to 3.
   logic [7:0] view_valid;
   logic [2:0] view_tag [8];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_valid <= '0;
+    end else begin
+      view_valid <= {miss_valid[7:4], slice_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int cluster = 0; cluster < 8; cluster++) begin
-      if (cluster < 4) begin
-        view_valid[cluster] = slice_valid[cluster];
-        view_tag[cluster]   = slice_tag[cluster];
-      end else begin
-        view_valid[cluster] = miss_valid[cluster];
-        view_tag[cluster]   = miss_tag[3 * cluster +: 3];
-      end
+      view_tag[cluster] <= (cluster < 4) ? slice_tag[cluster % 4] : miss_tag[3 * cluster +: 3];
     end
   end
 
@@ -83,14 +91,20 @@ module l1i_miss_arbiter (
   // Grant
   // --------------------------------------------------------------------------
 
-  // After a grant the pins may still show the granted request for a cycle,
-  // and the slice adds two more cycles of it for clusters 0 to 3.
+  // The grant is registered in the east column (ready_grant) and copied into
+  // ready_out before it travels, so that the wire to the pins and the slice
+  // runs from register to register. miss_ready thus reaches the pins of
+  // clusters 4 to 7 two cycles after the decision and, through the slice,
+  // those of clusters 0 to 3 three cycles after it. The pins may still show
+  // the granted request in the cycle after its transfer, so a cluster is
+  // left out until its view shows a pin cycle two after the transfer: four
+  // cycles after the grant for clusters 4 to 7, six for clusters 0 to 3.
   logic [2:0] blocked [8];
   logic [7:0] eligible;
   logic [2:0] last_grant;
-  logic [2:0] grant_stage;
+  logic [3:0] grant_stage;
   logic [2:0] queue_count;
-  logic [2:0] in_flight;
+  logic [3:0] in_flight;
   logic       may_grant;
   logic       grant;
   logic [2:0] grant_cluster;
@@ -101,8 +115,10 @@ module l1i_miss_arbiter (
     end
   end
 
-  assign in_flight = {2'b00, grant_stage[0]} + {2'b00, grant_stage[1]} + {2'b00, grant_stage[2]};
-  assign may_grant = enable & ~grant_stage[0] & ((queue_count + in_flight) < 3'(QUEUE_DEPTH));
+  // A grant reaches the queue four cycles after its decision, so the grants
+  // of the last four cycles are still in flight.
+  assign in_flight = {3'd0, grant_stage[0]} + {3'd0, grant_stage[1]} + {3'd0, grant_stage[2]} + {3'd0, grant_stage[3]};
+  assign may_grant = enable & ~grant_stage[0] & (({1'b0, queue_count} + in_flight) < 4'(QUEUE_DEPTH));
 
   // Round robin from the cluster after the last one granted
   always_comb begin
@@ -119,11 +135,13 @@ module l1i_miss_arbiter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_grant <= '0;
+      ready_out   <= '0;
       grant_stage <= '0;
       last_grant  <= 3'd7;
     end else begin
       ready_grant <= grant ? (8'b1 << grant_cluster) : 8'b0;
-      grant_stage <= {grant_stage[1:0], grant};
+      ready_out   <= ready_grant;
+      grant_stage <= {grant_stage[2:0], grant};
       if (grant) begin
         last_grant <= grant_cluster;
       end
@@ -135,7 +153,7 @@ module l1i_miss_arbiter (
       if (!rst_n) begin
         blocked[cluster] <= 3'd0;
       end else if (grant && grant_cluster == cluster[2:0]) begin
-        blocked[cluster] <= (cluster < 4) ? 3'd4 : 3'd2;
+        blocked[cluster] <= (cluster < 4) ? 3'd6 : 3'd4;
       end else if (blocked[cluster] != 3'd0) begin
         blocked[cluster] <= blocked[cluster] - 3'd1;
       end
@@ -146,9 +164,10 @@ module l1i_miss_arbiter (
   // Capture
   // --------------------------------------------------------------------------
 
-  // Fields are taken from the transfer cycle at the pins. The east clusters
-  // are held two cycles so that every grant reaches the queue three cycles
-  // after its decision and two captures never meet.
+  // Fields are taken from the transfer cycle at the pins, selected by the
+  // ready_out copy that the pins see in that cycle. The east clusters are
+  // held two cycles so that every grant reaches the queue four cycles after
+  // its decision and two captures never meet.
   logic        east_hold_valid [2];
   logic [32:0] east_hold_line  [2];
   logic [1:0]  east_hold_type  [2];
@@ -170,7 +189,7 @@ module l1i_miss_arbiter (
     east_type    = miss_type[2 * 4 +: 2];
     east_tag     = {3'd4, miss_tag[3 * 4 +: 3]};
     for (int cluster = 4; cluster < 8; cluster++) begin
-      if (ready_grant[cluster]) begin
+      if (ready_out[cluster]) begin
         east_capture = miss_valid[cluster];
         east_line    = miss_addr[33 * cluster +: 33];
         east_type    = miss_type[2 * cluster +: 2];
