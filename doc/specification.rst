@@ -933,6 +933,13 @@ the flops of the ``clk_ctl`` domain. In the RTL these four ``scan_out`` bits
 are tied low. The reset synchroniser flops sit inside a chain, never at its
 end. ``test_mode`` holds the synchronised resets released during scan.
 
+``scan_en`` and ``test_mode`` may change only at least 10 ns before the next
+rising edge of ``clk`` or ``clk_ctl`` and at least 1 ns after the previous one,
+which is what the flow's multicycle paths from these pins assume (ten core
+cycles for setup, hold on the launch edge). At the 100 MHz shift clock this
+leaves out one clock pulse around each change, and the scan shift simulation
+checks the rule.
+
 Clock gates are instances of ``l1i_clock_gate``, which wraps the kit's
 ``ICGx4_ASAP7_75t_R`` with the ports ``clk``, ``enable``, ``test_enable`` and
 ``gated_clk``. The x4 drive keeps the slew at the root of a gated tree of up
@@ -1509,14 +1516,14 @@ e4dc080  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
                                     opcode-class table is split into four
                                     copies, one for each word of the beat, each
                                     with its own read (section 4.2).
-pending  ``l1i_filter``             routed top run 13, setup -148.8 ps compare
+976bd34  ``l1i_filter``             routed top run 13, setup -148.8 ps compare
                                     to invalidation push. The invalidations are
                                     registered once more before the queues, the
                                     lookup start reserves room for that stage,
                                     and the transfers of clusters 4 to 7 are
                                     registered before the queues pop (sections
                                     4.5, 4.6).
-pending  ``l1i_miss_arbiter``       top run 14 global route, setup -118.6 ps on
+976bd34  ``l1i_miss_arbiter``       top run 14 global route, setup -118.6 ps on
                                     ``blocked`` and ``ready_grant``. The
                                     requests are registered in the east column
                                     before the grant, and the grant is
