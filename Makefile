@@ -75,7 +75,7 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha,\
   $(PARTITION_STAMPS)/cts.sha flow/scripts/pre_grt.tcl,))
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/detail_route.sha,\
-  $(PARTITION_STAMPS)/route.sha flow/scripts/route_repair.tcl,))
+  $(PARTITION_STAMPS)/route.sha flow/scripts/slew_eco.tcl,))
 
 # Stages
 $(PARTITION_DIR)/1_synth.odb: $(PARTITION_STAMPS)/synth.sha
@@ -96,8 +96,10 @@ $(PARTITION_DIR)/4_cts.odb: $(PARTITION_STAMPS)/cts.sha $(PARTITION_DIR)/3_place
 $(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_STAMPS)/route.sha $(PARTITION_DIR)/4_cts.odb
 	$(PARTITION_ORFS) do-5_1_grt
 
+# The routed database is mended in place by an SLVT swap of slow drivers.
 $(PARTITION_DIR)/5_route.odb: $(PARTITION_STAMPS)/detail_route.sha $(PARTITION_DIR)/5_1_grt.odb
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_4_slew_eco
 
 $(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb
 	$(PARTITION_ORFS) do-finish

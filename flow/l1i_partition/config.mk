@@ -139,5 +139,6 @@ export GRT_LAYER_ADJUST        = 0.15
 # The router has settled by its tenth iteration on this block.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Repair on the routed wires, then reroute the nets that changed
-export POST_DETAIL_ROUTE_TCL   = $(PARTITION_SCRIPTS)/route_repair.tcl
+# Drivers of pins above this slew (ps) on the extracted routed wires are
+# swapped to SLVT (slew_eco.tcl), against sign-off's 320 ps.
+export SLEW_ECO_LIMIT_PS       = 300

@@ -135,6 +135,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PLACE_DENSITY          = 0.40
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/pre_gpl.tcl
 export TABLE_PAD_SITES        = 2
+# Regions of the four table copies (um): side by side along the strip west
+# of the east column, each as wide as given, from the given height below the
+# north edge to a gap under it that keeps the north pins' registers free.
+export TABLE_REGION_WIDTH     = 90
+export TABLE_REGION_HEIGHT    = 42
+export TABLE_REGION_NORTH_GAP = 4
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
@@ -197,13 +203,14 @@ export CLOCK_NDR_MIN_SPAN    = 40
 # The global router's cell on this platform, for the trunk corridors that
 # pre_grt.tcl keeps free and pre_drt.tcl hands to the trunk
 export TRUNK_GCELL           = 0.57
+export SLEW_ECO_LIMIT_PS     = 300
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/route_repair.tcl
 
 # No repair at global route: the trunk's global route detours round its own
 # corridors, so its parasitics there are not those of the routed trunk, and
 # hold repair chased misses that the routed layout does not have (run 14).
-# Repair follows the detailed route instead (route_repair.tcl).
+# The post-tree repair stands, and slew is mended on the routed wires
+# (slew_eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_LAYER_ADJUST      = 0.15
 export GRT_M2_ADJUST         = 0.55

@@ -16,3 +16,39 @@ set_placement_padding -left $::env(TABLE_PAD_SITES) -right $::env(TABLE_PAD_SITE
     -instances $table_cells
 utl::info FLW 951 "Padded [llength $table_cells] cells of the class table by\
     $::env(TABLE_PAD_SITES) sites a side"
+
+# Table copies apart
+# The four copies of the table, each read by one word of the beat, were
+# placed over one another (run 20: all four within x = 553 to 710 um of the
+# strip), and the global router then found no route through their block. Each
+# copy gets a region of its own along the strip, one beside the next from
+# the east column westwards, which its flops, clock gates and named cells
+# must keep to.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set copy_width [expr {round($::env(TABLE_REGION_WIDTH) * $dbu)}]
+set copy_east  [expr {[$die xMax] - round($::env(TOP_EAST_COLUMN) * $dbu)}]
+set copy_south [expr {[$die yMax] - round($::env(TABLE_REGION_HEIGHT) * $dbu)}]
+set copy_north [expr {[$die yMax] - round($::env(TABLE_REGION_NORTH_GAP) * $dbu)}]
+for {set copy 0} {$copy < 4} {incr copy} {
+    set east [expr {$copy_east - $copy * $copy_width}]
+    set region [odb::dbRegion_create $block class_table$copy]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$east - $copy_width}] $copy_south $east $copy_north
+    set group [odb::dbGroup_create $region class_table$copy]
+    set members 0
+    set prefix "u_predecode.g_class\[$copy\].u_table."
+    foreach cell $table_cells {
+        if {[string first $prefix [get_full_name $cell]] != 0} {
+            continue
+        }
+        $group addInst [sta::sta_to_db_inst $cell]
+        incr members
+    }
+    if {$members == 0} {
+        utl::error FLW 958 "No cells of class table copy $copy found"
+    }
+    utl::info FLW 959 "Class table copy $copy: $members cells in\
+        x [expr {($east - $copy_width) / $dbu}] to [expr {$east / $dbu}] um"
+}

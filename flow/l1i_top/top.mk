@@ -59,7 +59,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
   build/l1i_partition/6_final.gds,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
-  $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/route_repair.tcl,))
+  $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -83,6 +83,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_slew_eco
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish

@@ -1,0 +1,74 @@
+# ============================================================================
+# slew_eco.tcl  SLVT swap of drivers near the slew limit, routed
+# ============================================================================
+
+# The global route's estimate left slew pins that only the extracted wires
+# show (partition run 17: 7 pins up to 334 ps at SS, limit 320 ps). A driver
+# swapped to its SLVT twin keeps its footprint and pins, so the routed wires
+# stand and no net is routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# Timing reads the extracted wires only through a SPEF.
+write_spef $::env(RESULTS_DIR)/5_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_route_eco.spef
+
+# The extraction here read the same slews as sign-off's on run 17 (333.9 ps
+# at the worst pin), and the threshold keeps a small margin below the limit.
+set threshold [sta::time_sta_ui [expr {$::env(SLEW_ECO_LIMIT_PS) * 1e-12}]]
+set hold_before [sta::worst_slack_cmd min]
+
+proc slow_slew {pin} {
+    set worst 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if {$value ne "" && $value > $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
+
+# Drivers of the nets with a slow pin (slews in the session's time unit)
+set drivers [dict create]
+foreach net [get_nets -hierarchical *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength $loads] == 0} {
+        continue
+    }
+    foreach pin $loads {
+        if {[slow_slew $pin] > $threshold} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+            break
+        }
+    }
+}
+
+# SLVT twins
+set swapped 0
+dict for {name cell} $drivers {
+    set master [get_property $cell ref_name]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
+        continue
+    }
+    if {[get_lib_cells -quiet */$twin] eq ""} {
+        continue
+    }
+    if {[replace_cell $cell $twin]} {
+        incr swapped
+        utl::info FLW 970 "$name $master to $twin"
+    }
+}
+
+set hold_after [sta::worst_slack_cmd min]
+utl::info FLW 971 "$swapped of [dict size $drivers] drivers swapped to SLVT; hold\
+    [format %.1f [expr {$hold_before * 1e12}]] to [format %.1f [expr {$hold_after * 1e12}]] ps;\
+    [sta::max_slew_violation_count] pins over the slew limit"
+if {$hold_after < 0 && $hold_after < $hold_before} {
+    utl::error FLW 972 "The swaps broke hold."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
