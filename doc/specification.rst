@@ -1191,7 +1191,9 @@ the base. When it chooses its next request it takes, in round-robin order,
 a demand entry in state REQ (slots 0 to 3) or slot 4 in REQ with its promoted
 flag set, and an unpromoted slot 4 only when none of those is waiting. A
 promoted slot 4 is thus a demand request for the miss port. Slot 4 is shown
-with ``miss_tag`` 4 and ``miss_type`` 0 when promoted, else 1.
+with ``miss_tag`` 4 and ``miss_type`` 0 when promoted, else 1. The round
+robin takes the slots in the order 0 to 4 and starts after the slot presented
+last, an unpromoted slot 4 included.
 
 A presented prefetch is promoted by the rule below.
 
@@ -1262,7 +1264,9 @@ already carry ``miss_type``.
 The base partition drives ``miss_type`` and ``miss_tag[2]`` low. The top's
 timing constraints of the base set both constant by case analysis, and the
 partition's sign-off configuration allows them as constant outputs. Both fall
-away in the final revision, where these pins carry the prefetch.
+away in the final revision, where these pins carry the prefetch. Only
+``miss_type[1]`` stays low, because types 2 and 3 are unused, so it keeps its
+case analysis and its allowance.
 
 12.5 Filter and L2
 ------------------
