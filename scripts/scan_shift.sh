@@ -4,6 +4,27 @@
 # =============================================================================
 set -uo pipefail
 
+usage() {
+  cat <<'TEXT'
+Usage: scripts/scan_shift.sh [options] [partition] [top]
+
+Shifts random data through every scan chain of the placed database of each
+level (both by default) and checks what comes out. The testbench also checks
+that scan_en and test_mode change only at least 10 ns before the next rising
+edge of clk or clk_ctl and at least 1 ns after the previous one.
+
+  --odb FILE      placed database of a single level
+  --netlist FILE  netlist to simulate instead of the database's
+  --out DIR       work folder (default build/scan_shift)
+  --case FILE     paste a stimulus from tests/cases/scan_shift/ into the
+                  testbench; the control check must then fail, and the level
+                  passes only if it does (one group is simulated)
+
+Example of the expected failure:
+  scripts/scan_shift.sh --out build/scan_case --case tests/cases/scan_shift/scan_en_late_capture.svh partition
+TEXT
+}
+
 cd "$(dirname "$0")/.."
 
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -14,17 +35,24 @@ jobs=4
 
 odb_override=""
 netlist_override=""
+case_file=""
 levels=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb)     odb_override=$2; shift 2 ;;
     --netlist) netlist_override=$2; shift 2 ;;
     --out)     out_root=$2; shift 2 ;;
+    --case)    case_file=$2; shift 2 ;;
+    -h|--help) usage; exit 0 ;;
     partition|top) levels+=("$1"); shift ;;
     *) echo "SCAN FAIL: unknown argument $1"; exit 2 ;;
   esac
 done
 [ ${#levels[@]} -gt 0 ] || levels=(partition top)
+if [ -n "$case_file" ] && [ ! -f "$case_file" ]; then
+  echo "SCAN FAIL: case $case_file is missing"
+  exit 2
+fi
 if [ ${#levels[@]} -gt 1 ] && [ -n "$odb_override$netlist_override" ]; then
   echo "SCAN FAIL: --odb and --netlist need a single level"
   exit 2
@@ -76,8 +104,10 @@ run_level() {
 
   # Testbench
   local status=0
+  local case_options=()
+  [ -n "$case_file" ] && case_options=(--case "$case_file")
   python3 scripts/scan_shift_bench.py --work "$work" --netlist "$netlist" --top "$top" \
-    --kit "$kit" --macros macros --clocks "$clocks" --high "$high" --jobs $jobs || status=1
+    --kit "$kit" --macros macros --clocks "$clocks" --high "$high" --jobs $jobs "${case_options[@]}" || status=1
   [ -f "$work/sources.txt" ] && [ -f "$work/groups.txt" ] || return 1
 
   # Simulation
@@ -89,6 +119,7 @@ run_level() {
   fi
   local groups pids=() group run_status=0
   groups=$(cat "$work/groups.txt")
+  [ -n "$case_file" ] && groups=1
   for ((group = 0; group < groups; group++)); do
     timeout $time_limit vvp -n "$work/scan_shift.vvp" +group=$group > "$work/run_$group.log" 2>&1 &
     pids+=($!)
@@ -98,6 +129,17 @@ run_level() {
   done
   cat "$work"/run_*.log > "$work/run.log"
   grep -E "^(PASS|FAIL) " "$work/run.log" | sort -k3,3n
+
+  # A case must trip the control check, whatever the chains did
+  if [ -n "$case_file" ]; then
+    if [ $run_status -eq 0 ] && grep -q '^FAIL control ' "$work/run.log"; then
+      echo "SCAN PASS: $level case $(basename "$case_file") fails the control check as expected"
+      return 0
+    fi
+    echo "SCAN FAIL: $level case $(basename "$case_file") passed the control check"
+    return 1
+  fi
+
   if [ $run_status -ne 0 ]; then
     echo "SCAN FAIL: $level simulation stopped with status $run_status"
     return 1

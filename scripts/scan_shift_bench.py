@@ -190,7 +190,68 @@ def share_out(chains, jobs):
     return groups, len(loads)
 
 
-def write_bench(path, top, ports, chains, notes, clocks, high, period, margin, jobs):
+# scan_en and test_mode are left free in the flow, where their paths get a
+# multicycle of 10 ns for setup (ten clk cycles, five clk_ctl cycles) with
+# the hold check moved back to the launch edge. Every change must therefore
+# come at least 10 ns before the next rising edge of either clock, and at
+# least one clk cycle (1 ns) after the previous one, so that the launch edge
+# still takes the old value. The values applied at time zero, before the
+# first edge, are the start state and not a change.
+CONTROLS = ("scan_en", "test_mode")
+SETUP_NS = 10.0
+HOLD_NS = 1.0
+
+
+def control_check(clocks, controls):
+    edges = " or ".join(f"posedge {clock}" for clock in clocks)
+    lines = [
+        "  // Test controls",
+        f"  localparam realtime SETUP_NS = {SETUP_NS};",
+        f"  localparam realtime HOLD_NS  = {HOLD_NS};",
+        "  realtime last_edge   = -1.0e6;",
+        "  realtime last_change = -1.0e6;",
+        "  string   last_control;",
+        "  int      control_changes  = 0;",
+        "  int      control_failures = 0;",
+        "",
+        f"  always @({edges}) begin",
+        "    if ($realtime - last_change < SETUP_NS) begin",
+        "      control_failures++;",
+        '      $display("FAIL control  %s changed at %0.3f ns, %0.3f ns before the rising clock edge at %0.3f ns (at least %0.1f ns)",',
+        "               last_control, last_change, $realtime - last_change, $realtime, SETUP_NS);",
+        "    end",
+    ]
+    # Icarus reads $isunknown of a concatenation as unknown, so each control
+    # is tested alone.
+    if controls:
+        lines += [
+            f"    if ({' || '.join(f'$isunknown({name})' for name in controls)}) begin",
+            "      control_failures++;",
+            f'      $display("FAIL control  {", ".join(controls)} unknown at the rising clock edge at %0.3f ns", $realtime);',
+            "    end",
+        ]
+    lines += [
+        "    last_edge = $realtime;",
+        "  end",
+        "",
+        "  function automatic void control_changed(string name);",
+        "    if ($realtime == 0) return;",
+        "    control_changes++;",
+        "    if ($realtime - last_edge < HOLD_NS) begin",
+        "      control_failures++;",
+        '      $display("FAIL control  %s changed at %0.3f ns, %0.3f ns after the rising clock edge at %0.3f ns (at least %0.1f ns)",',
+        "               name, $realtime, $realtime - last_edge, last_edge, HOLD_NS);",
+        "    end",
+        "    last_change  = $realtime;",
+        "    last_control = name;",
+        "  endfunction",
+        "",
+    ]
+    lines += [f"  always @({name}) control_changed(\"{name}\");" for name in controls]
+    return lines + [""]
+
+
+def write_bench(path, top, ports, chains, notes, clocks, high, period, margin, jobs, case):
     grouped = buses(ports)
     for name in clocks + high + ["scan_in", "scan_out"]:
         if name not in grouped:
@@ -225,6 +286,9 @@ def write_bench(path, top, ports, chains, notes, clocks, high, period, margin, j
         f"  {top} dut (.*);",
         "",
     ]
+    lines += control_check(clocks, [name for name in CONTROLS if name in grouped])
+    if case is not None:
+        lines += [f"  // Case {case.name}"] + ["  " + line if line else "" for line in case.read_text().splitlines()] + [""]
 
     # Chains
     lines.append("  initial begin")
@@ -271,8 +335,10 @@ def write_bench(path, top, ports, chains, notes, clocks, high, period, margin, j
     lines += [
         "    end",
         "",
-        "    checked  = 0;",
-        "    failures = 0;",
+        "    checked  = 1;",
+        "    failures = control_failures != 0;",
+        "    if (control_failures == 0)",
+        '      $display("PASS control  %0d changes of the test controls, all clear of the clock edges", control_changes);',
         "    for (int chain = 0; chain < CHAINS; chain++)",
         "      if (chain_group[chain] == group) begin",
         "        checked++;",
@@ -356,6 +422,7 @@ def main():
     parser.add_argument("--period", type=float, default=10.0)
     parser.add_argument("--margin", type=int, default=256)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--case", type=Path)
     arguments = parser.parse_args()
     work = arguments.work
 
@@ -364,6 +431,8 @@ def main():
             fail(f"{work / name} is missing")
     if not arguments.netlist.is_file():
         fail(f"{arguments.netlist} is missing")
+    if arguments.case is not None and not arguments.case.is_file():
+        fail(f"{arguments.case} is missing")
 
     chains, broken, notes = read_chains(work / "chains.txt")
     for line in broken:
@@ -392,7 +461,7 @@ def main():
 
     group_count = write_bench(work / "scan_shift_tb.sv", arguments.top, ports, chains, notes,
                               arguments.clocks.split(","), arguments.high.split(","),
-                              arguments.period, arguments.margin, arguments.jobs)
+                              arguments.period, arguments.margin, arguments.jobs, arguments.case)
     (work / "groups.txt").write_text(f"{group_count}\n")
 
     sources = [str(arguments.kit / name) for name in KIT_FILES] + [str(path) for path in macro_files]

@@ -1582,6 +1582,53 @@ module l1i_tb;
     end
   endtask
 
+  // Bursts of single-line uploads, each line cached in one cluster and the
+  // clusters taken in turn, keep all eight partitions invalidating at once.
+  // The acknowledges then hold uploads open at the filter's full pace, which
+  // fills the table further than the ladder does. Upload B opens at the end
+  // of each burst, near the peak, so that it takes one of table entries 10
+  // to 13, and stops before its last line. It must stay open, and its
+  // launch held, while the burst drains.
+  task automatic test_upload_crowd(logic [32:0] base, logic [32:0] fresh, int rounds);
+    note("bursts of uploads crowding the upload table, one held at the peak");
+    for (int round = 0; round < rounds; round++) begin
+      int          burst;
+      int          b_job;
+      logic [32:0] lines;
+      logic [31:0] open_bits;
+      longint      start;
+      burst = 10 + round % 4;
+      lines = base + 33'(64 * round);
+      for (int k = 0; k < burst; k++)
+        sched[(k % CLUSTERS) * PORTS + (k / CLUSTERS) % PORTS].push_fetch(lines + 33'(k), 1'b0, 0);
+      wait_idle(3000, "upload crowd warm-up");
+      tick(20);
+      status_open_max = 0;
+      status_watch = 1'b1;
+      for (int k = 0; k < burst; k++) add_job(lines + 33'(k), 1, lines + 33'(k), 0, 1'b0, 0);
+      add_job(fresh + 33'(4 * round), 3, fresh + 33'(4 * round), 3, 1'b1, 0);
+      b_job = jobs.size() - 1;
+      jobs[b_job].pause_at = 2;
+      jobs[b_job].pause_until = cycle + 100000;
+      start = cycle;
+      while (jobs[b_job].sent < 2 && cycle < start + 3000) tick(1);
+      tick(200);
+      status_watch = 1'b0;
+      axi_read(12'h084, open_bits);
+      note($sformatf("crowd round %0d: %0d uploads, at most %0d open seen, the held one in OPEN_UPLOADS %h",
+                     round, burst, status_open_max, open_bits));
+      check_open_uploads("upload held behind a crowd", 1, 16'hFFFF);
+      jobs[b_job].pause_until = cycle;
+      wait_idle(3000, "upload crowd");
+
+      for (int k = 0; k < burst; k++) gone_since[{3'(k % CLUSTERS), lines + 33'(k)}] = cycle;
+      for (int k = 0; k < burst; k++)
+        sched[(k % CLUSTERS) * PORTS + (k / CLUSTERS + 1) % PORTS].push_fetch(lines + 33'(k), 1'b1, 0);
+      wait_idle(3000, "upload crowd refetch");
+    end
+    check_open_uploads("upload crowd finished", 0, 16'h0000);
+  endtask
+
   // ==========================================================================
   // Test: workload
   // ==========================================================================
@@ -1871,6 +1918,7 @@ module l1i_tb;
     test_fill_burst(2);
     test_held_upload(33'h0_00F9_0000, 33'h0_00FA_0000);
     test_upload_ladder(33'h0_00FB_0000, 33'h0_00FC_0000, 16);
+    test_upload_crowd(33'h0_0140_0000, 33'h0_0141_0000, 8);
     check_status_idle("review end");
   endtask
 
@@ -2120,6 +2168,116 @@ module l1i_tb;
     end
   endtask
 
+  // Holders fill the four ways of a filter set one line at a time, so line
+  // k takes way k, then cluster taker misses four new lines of the set,
+  // which turns all four old lines into victims in the order of the
+  // filter's replacement pointer. Single-line uploads of the old lines
+  // follow, the third victim's first and the fourth's next. Each upload line
+  // waits for its victim to leave the buffer, and victims leave in the order
+  // of eviction, so STATUS never shows more victims than open uploads, and
+  // once the first upload has closed it shows at most the fourth victim. No
+  // holder may hit an old line afterwards.
+  task automatic test_victim_uploads(int rounds);
+    int          set;
+    int          pointer;
+    int          misses [4];
+    int          left;
+    logic [31:0] status;
+
+    note("uploads of four lines held in the victim buffer");
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+
+    // One eviction in a set of cluster 0, then a refetch of the four lines
+    // shows which way the pointer named. The refetch miss evicts once more.
+    set = next_model_set();
+    for (int k = 0; k < 4; k++) begin
+      sched[k].push_fetch(set_line(set, k), 1'b0, 0);
+      wait_idle(2000, "victim order warm-up");
+    end
+    sched[PORTS].push_fetch(set_line(set, 4), 1'b0, 0);
+    wait_idle(2000, "victim order eviction");
+    status = 32'hFFFF_FFFF;
+    for (int n = 0; n < 200 && status[18:16] != 3'd0; n++) begin
+      axi_read(12'h080, status);
+      tick(4);
+    end
+    for (int k = 0; k < 4; k++) misses[k] = misses_of(0, set_line(set, k));
+    for (int k = 0; k < 4; k++) sched[k].push_fetch(set_line(set, k), 1'b1, 0);
+    wait_idle(2000, "victim order refetch");
+    left = -1;
+    for (int k = 0; k < 4; k++)
+      if (misses_of(0, set_line(set, k)) != misses[k]) begin
+        if (left >= 0) fail($sformatf("victim order: lines %0d and %0d both left the filter set", left, k));
+        left = k;
+      end
+    if (left < 0) fail("victim order: no line left the filter set");
+    pointer = (left + 2) % 4;
+    tick(20);
+
+    for (int round = 0; round < rounds; round++) begin
+      int          taker;
+      int          first_job;
+      int          sent;
+      int          samples;
+      int          order [4];
+      bit          opened;
+      logic [7:0]  holders;
+      longint      start;
+      set = next_model_set();
+      taker = (3 * round + 1) % CLUSTERS;
+      holders = ~(8'h01 << taker);
+      for (int k = 0; k < 4; k++) begin
+        for (int c = 0; c < CLUSTERS; c++)
+          if (holders[c]) sched[c * PORTS + k].push_fetch(set_line(set, k), k[0], 0);
+        wait_idle(2000, "victim uploads warm-up");
+      end
+      tick(20);
+
+      // four evictions, then the uploads once every miss has reached L2
+      start = cycle;
+      for (int k = 0; k < 4; k++) sched[taker * PORTS + k].push_fetch(set_line(set, 4 + k), 1'b0, 0);
+      sent = 0;
+      while (sent < 4 && cycle < start + 400) begin
+        tick(1);
+        sent = 0;
+        for (int k = 0; k < 4; k++) sent += int'(misses_of(taker, set_line(set, 4 + k)) != 0);
+      end
+      if (sent < 4) fail($sformatf("victim uploads: cluster %0d sent %0d of its four misses", taker, sent));
+      order = '{(pointer + 2) % 4, (pointer + 3) % 4, pointer, (pointer + 1) % 4};
+      first_job = jobs.size();
+      foreach (order[j]) add_job(set_line(set, order[j]), 1, set_line(set, order[j]), 0, 1'b0, 0);
+      opened = 1'b0;
+      while (!opened && cycle < start + 1000) begin
+        tick(1);
+        opened = 1'b1;
+        for (int j = 0; j < 4; j++) if (jobs[first_job + j].first_time < 0) opened = 1'b0;
+      end
+      tick(2);
+
+      // STATUS as fast as the control port allows
+      samples = 0;
+      do begin
+        axi_read(12'h080, status);
+        samples++;
+        assert (status[12:8] >= {2'b00, status[18:16]} && (status[12:8] > 5'd3 || status[18:16] <= 3'd1))
+          else fail($sformatf("victim uploads: STATUS %h shows %0d victims with %0d uploads open, so an upload closed before its victim left",
+                              status, status[18:16], status[12:8]));
+      end while ((status[12:8] != 5'd0 || status[18:16] != 3'd0) && cycle < start + 3000);
+      note($sformatf("victim uploads round %0d: %0d STATUS reads until the uploads and victims were gone", round, samples));
+      wait_idle(2000, "victim uploads");
+
+      // the refetch evicts the four new lines, which keeps the pointer in step
+      for (int c = 0; c < CLUSTERS; c++)
+        if (holders[c])
+          for (int k = 0; k < 4; k++) gone_since[{3'(c), set_line(set, k)}] = cycle;
+      for (int c = 0; c < CLUSTERS; c++)
+        if (holders[c])
+          for (int k = 0; k < 4; k++) sched[c * PORTS + (k + 1) % PORTS].push_fetch(set_line(set, k), ~k[0], 0);
+      wait_idle(2000, "victim uploads refetch");
+    end
+  endtask
+
   // ==========================================================================
   // Test: cases C1 to C5
   // ==========================================================================
@@ -2296,6 +2454,7 @@ module l1i_tb;
     test_double_upload(16);
     test_victim_reservation(6);
     test_fill_beats(3);
+    test_victim_uploads(12);
 
     // C5: a core reset alone keeps the class table, so does a control reset alone
     note("C5 class table through a core reset alone");
