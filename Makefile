@@ -100,6 +100,7 @@ $(PARTITION_DIR)/5_1_grt.odb: $(PARTITION_STAMPS)/route.sha $(PARTITION_DIR)/4_c
 $(PARTITION_DIR)/5_route.odb: $(PARTITION_STAMPS)/detail_route.sha $(PARTITION_DIR)/5_1_grt.odb
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_4_slew_eco
+	SLEW_ECO_APPLY=1 $(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 
 $(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb
 	$(PARTITION_ORFS) do-finish

@@ -6,8 +6,35 @@
 # show (partition run 17: 7 pins up to 334 ps at SS, limit 320 ps). A driver
 # swapped to its SLVT twin keeps its footprint and pins, so the routed wires
 # stand and no net is routed again.
+# Extraction reorders the database's wires (run 19 lost two M2 pieces in the
+# GDS and gained 3,600 spacing markers when the extracted database was
+# written), so one session chooses the swaps on a read-only database and a
+# second, without extraction, applies them (SLEW_ECO_APPLY).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set swap_list $::env(RESULTS_DIR)/5_4_slew_eco.txt
+
+if {[info exists ::env(SLEW_ECO_APPLY)]} {
+    set handle [open $swap_list]
+    set swapped 0
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] != 2} {
+            continue
+        }
+        lassign $line name twin
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 973 "No instance $name in the routed database"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped
+    }
+    close $handle
+    utl::info FLW 974 "$swapped cells swapped to SLVT"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -50,6 +77,7 @@ foreach net [get_nets -hierarchical *] {
 
 # SLVT twins
 set swapped 0
+set handle [open $swap_list w]
 dict for {name cell} $drivers {
     set master [get_property $cell ref_name]
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} {
@@ -58,11 +86,14 @@ dict for {name cell} $drivers {
     if {[get_lib_cells -quiet */$twin] eq ""} {
         continue
     }
+    set inst [sta::sta_to_db_inst $cell]
     if {[replace_cell $cell $twin]} {
         incr swapped
+        puts $handle "[list [$inst getName] $twin]"
         utl::info FLW 970 "$name $master to $twin"
     }
 }
+close $handle
 
 set hold_after [sta::worst_slack_cmd min]
 utl::info FLW 971 "$swapped of [dict size $drivers] drivers swapped to SLVT; hold\
@@ -71,4 +102,3 @@ utl::info FLW 971 "$swapped of [dict size $drivers] drivers swapped to SLVT; hol
 if {$hold_after < 0 && $hold_after < $hold_before} {
     utl::error FLW 972 "The swaps broke hold."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
