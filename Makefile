@@ -242,6 +242,31 @@ signoff-checks:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views of the base revision
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty at each corner, final netlist, SPEF of each corner from
+# the level's sign-off run, and the SDC of each mode, gathered for chip
+# integration. Built, never committed.
+HANDOFF_DIR = build/handoff/base
+
+.PHONY: handoff
+handoff: partition-final partition-abstract top-final top-abstract
+	@status=0; \
+	for level in l1i_partition l1i_top; do \
+	  if [ $$level = l1i_partition ]; then results=$(PARTITION_DIR); else results=$(TOP_RESULTS); fi; \
+	  out=$(HANDOFF_DIR)/$$level; mkdir -p $$out; \
+	  for file in 6_final.gds 6_final.v $$level.lef $${level}_slow.lib $${level}_fast.lib $${level}_typical.lib; do \
+	    cp $$results/$$file $$out/ || status=1; \
+	  done; \
+	  for corner in SS FF TT; do \
+	    cp build/signoff/$$level/parasitics/$$corner.spef $$out/$$level.$$corner.spef || status=1; \
+	  done; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/ || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL handoff: a view is missing (run make signoff first)"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Protocol models (outside the landing checks)
 # ----------------------------------------------------------------------------
 .PHONY: model

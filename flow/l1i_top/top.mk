@@ -130,3 +130,14 @@ TOP_PICTURE_SOURCE ?= 6_final
 top-image: $(TOP_RESULTS)/$(TOP_PICTURE_SOURCE).odb
 	TOP_IMAGE=$(TOP_WORK)/l1i_top_$(TOP_PICTURE_SOURCE).png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads $(TOP_CORES) -exit -db $< $(TOP_HOOKS)/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# LEF and Liberty of the routed top, one corner a session
+.PHONY: top-abstract
+top-abstract: $(TOP_RESULTS)/6_final.odb
+	for corner in slow fast typical; do \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run CORNERS=$$corner \
+	    RUN_SCRIPT=$(TOP_HOOKS)/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; \
+	done
