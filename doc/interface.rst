@@ -179,9 +179,9 @@ Port                        Width  Dir  Clock    Budget  Meaning
 ``test_mode``               1      in   static   none    holds the resets
                                                          released, constant in
                                                          each mode
-``scan_in``                 36     in   clk      2.0 ns  chain inputs, in mode
+``scan_in``                 36     in   clk      3.0 ns  chain inputs, in mode
                                                          ``shift``
-``scan_out``                36     out  clk      2.0 ns  chain outputs, in mode
+``scan_out``                36     out  clk      3.0 ns  chain outputs, in mode
                                                          ``shift``
 ==========================  =====  ===  =======  ======  =======================
 
@@ -222,33 +222,33 @@ ports.
 ==========================  =====  ===  =======  ======  =======================
 Port                        Width  Dir  Clock    Budget  Meaning
 ==========================  =====  ===  =======  ======  =======================
-``fill_valid``              1      in   clk      600 ps  a fill header for this
+``fill_valid``              1      in   clk      550 ps  a fill header for this
                                                          partition
-``fill_beat``               1      in   clk      600 ps  header's beat, 0 or 1
-``fill_tag``                3      in   clk      600 ps  miss slot of the fill
-``fill_data``               256    in   clk      600 ps  four ops, four cycles
+``fill_beat``               1      in   clk      550 ps  header's beat, 0 or 1
+``fill_tag``                3      in   clk      550 ps  miss slot of the fill
+``fill_data``               256    in   clk      550 ps  four ops, four cycles
                                                          after the header
-``miss_valid``              1      out  clk      600 ps  a miss request
-``miss_ready``              1      in   clk      600 ps  grant, single cycles
-``miss_addr``               33     out  clk      600 ps  line address
-``miss_type``               2      out  clk      600 ps  request type
-``miss_tag``                3      out  clk      600 ps  slot of the miss entry
-``inv_valid``               1      in   clk      600 ps  an invalidation
-``inv_ready``               1      out  clk      600 ps  single cycles
-``inv_addr``                33     in   clk      600 ps  line address
-``inv_id``                  5      in   clk      600 ps  id, returned with the
+``miss_valid``              1      out  clk      550 ps  a miss request
+``miss_ready``              1      in   clk      550 ps  grant, single cycles
+``miss_addr``               33     out  clk      550 ps  line address
+``miss_type``               2      out  clk      550 ps  request type
+``miss_tag``                3      out  clk      550 ps  slot of the miss entry
+``inv_valid``               1      in   clk      550 ps  an invalidation
+``inv_ready``               1      out  clk      550 ps  single cycles
+``inv_addr``                33     in   clk      550 ps  line address
+``inv_id``                  5      in   clk      550 ps  id, returned with the
                                                          acknowledge
-``inv_ack_valid``           1      out  clk      600 ps  single-cycle
+``inv_ack_valid``           1      out  clk      550 ps  single-cycle
                                                          acknowledge
-``inv_ack_id``              5      out  clk      600 ps  id of the completed
+``inv_ack_id``              5      out  clk      550 ps  id of the completed
                                                          invalidation
 ``scan_en``                 1      in   static   none    shift enable
-``scan_in``                 4      in   clk      2.0 ns  chain inputs, mode
+``scan_in``                 4      in   clk      550 ps  chain inputs, mode
                                                          ``shift``
-``scan_out``                4      out  clk      2.0 ns  chain outputs, mode
+``scan_out``                4      out  clk      550 ps  chain outputs, mode
                                                          ``shift``
 ``clk``                     1      in   clk      none    core clock
-``rst_n``                   1      in   clk      600 ps  reset, active low,
+``rst_n``                   1      in   clk      550 ps  reset, active low,
                                                          synchronous
 ==========================  =====  ===  =======  ======  =======================
 

@@ -872,8 +872,9 @@ outside it, about 30 ps at SS with derates, which is rounded up to 50 ps. The
 cluster-bus pins of the partition therefore get 400 ps. On the north edge the
 top's side is a flop and up to about 420 um of buffered wire on M4 and M6 (the
 longer fill bus leg, from the east column to the mid-strip slice), about
-350 ps at SS, and it is given 600 ps. That leaves the partition 400 ps less
+350 ps at SS, and it is given 550 ps. That leaves the partition 450 ps less
 uncertainty for the short path between a north pin and its edge register.
+The scan pins of the partition take the same budget in both modes.
 
 ``op_ready`` is the one partition input without an edge register. It arrives
 at 400 ps and has the rest of the cycle, less uncertainty and setup, to select
@@ -883,7 +884,7 @@ In mode ``shift`` the scan ports have the budgets listed in the Dentil-L1I
 interface specification, and ``scan_en`` and ``test_mode`` are constant by
 case analysis in each mode. In mode ``func``, ``scan_out`` carries no
 functional data and its paths are declared false for that reason. The reset
-pins of the top are asynchronous, so they are held to a 1.0 ns maximum delay
+pins of the top are asynchronous, so they are held to a 300 ps maximum delay
 into their synchronisers, without a hold check.
 
 9.3 Long paths
