@@ -33,6 +33,10 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 14   l1i_top        on run 09     router, pass 0     .          .           .         0         .      .
 15   l1i_partition  be906c8       GDS, sign-off      -5.4       -5.4        +4.6      0         0 (0)  3,229 um2
 16   l1i_partition  be906c8       GDS, sign-off      -21.1      -600.3      +8.1      0         0 (0)  3,247 um2
+17   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
+18   l1i_partition  be906c8       router (failed)    .          .           .         .         .      .
+19   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         3,581  3,253 um2
+21   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -45,7 +49,10 @@ markers. Run 14's rows are the flow's figures with its own margins, the
 global route being its third pass (c), stopped in hold repair; its router's
 first two passes, on a global route without repair, left 19,157 and 4,615
 markers against run 13's 31,466 and 13,692.
+Run 18 stopped in the detailed-route stage and has no figures; run 19's DRC
+column counts the router check's spacing markers of a database whose wires
+the extraction had reordered. Run 20 is the top of the committed flow on run
+21's partition (record beside this file).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
-partition of run 09, in a second whole run that gave the same figures
-(SIGNOFF OPEN, with only the two pending items of clocks and electrical
-failing). The sign-off's ``record`` check compares later runs with it.
+partition of run 21, the sign-off's ``record`` check compares later runs with
+it.

@@ -1,17 +1,17 @@
 name,figure,value
-l1i_partition,bench_cycles,12807
+l1i_partition,bench_cycles,12885
 l1i_partition,bench_filter_lookups_per_cycle,0.5
 l1i_partition,bench_hit_latency_cycles,5
 l1i_partition,bench_hit_ops_per_cycle,4
-l1i_partition,cell_area_um2,3231.69
+l1i_partition,cell_area_um2,3252.83
 l1i_partition,core_area_um2,13548.9
 l1i_partition,die_area_um2,14066.8
 l1i_partition,excepted_endpoints,0
 l1i_partition,exceptions,2
-l1i_partition,hold_slack_ns,0.007088
+l1i_partition,hold_slack_ns,0.008652
 l1i_partition,period_ns,1
-l1i_partition,power_mw,58.4594
-l1i_partition,setup_slack_ns,0.003852
+l1i_partition,power_mw,58.432
+l1i_partition,setup_slack_ns,0.006162
 l1i_partition,synth_cells,21929
 l1i_partition,timed_endpoints,17004
-l1i_partition,wire_length_um,250204
+l1i_partition,wire_length_um,253985
