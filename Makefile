@@ -36,7 +36,8 @@ PARTITION_CORES   = 8
 PARTITION_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PARTITION_SYNTH_DONT_USE = $(PARTITION_DONT_USE) *_ASAP7_75t_SL
 
-PARTITION_RTL     = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('designs/l1i_partition.json'))['files']))")
+PARTITION_DESIGN_JSON ?= designs/l1i_partition.json
+PARTITION_RTL     = $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PARTITION_DESIGN_JSON)'))['files']))")
 
 PARTITION_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     FLOW_HOME=$(FLOW_HOME) \
@@ -47,12 +48,13 @@ PARTITION_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     REPORTS_DIR=$(PARTITION_DIR)/reports \
                     OBJECTS_DIR=$(PARTITION_DIR)/objects \
                     DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+                    PARTITION_DESIGN_JSON=$(PARTITION_DESIGN_JSON) \
                     $(PARTITION_ORFS_ARGS)
 
 PARTITION_SETTINGS = $(PARTITION_CORES) $(PARTITION_SYNTH_DONT_USE) $(PARTITION_DONT_USE) $(PARTITION_ORFS_ARGS)
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/synth.sha,\
-  designs/l1i_partition.json $(PARTITION_RTL) $(PARTITION_CONFIG) \
+  $(PARTITION_DESIGN_JSON) $(PARTITION_RTL) $(PARTITION_CONFIG) \
   constraints/l1i_partition_func.sdc,$(PARTITION_SETTINGS)))
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/floorplan.sha,\
@@ -240,6 +242,28 @@ signoff-checks:
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh top --odb $(TOP_FINAL_ODB) \
 	  --out build/scan_shift/final || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Final revision: the prefetcher of the final RTL drop as an ECO
+# ----------------------------------------------------------------------------
+# The frozen RTL and scripts stay as they are. eco/*.patch is applied to a
+# copy of the sources, and the final partition is built from that copy with
+# the base's frozen outline, pin, macro and grid scripts, in a folder of its
+# own; signoff/l1i_partition_final.toml holds it to the base's pins, pin
+# order and outline.
+ECO_SRC             = build/eco/src
+FINAL_PARTITION_DIR = build/l1i_partition_final
+
+.PHONY: eco-source final-partition final-signoff
+eco-source:
+	PYTHON_EXE=$(PYTHON_EXE) bash scripts/eco_source.sh $(ECO_SRC)
+
+final-partition: eco-source
+	$(MAKE) --no-print-directory partition-final PARTITION_DIR=$(FINAL_PARTITION_DIR) \
+	  PARTITION_DESIGN_JSON=$(ECO_SRC)/designs/l1i_partition.json
+
+final-signoff:
+	signoff run signoff/l1i_partition_final.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_partition_final
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the base revision

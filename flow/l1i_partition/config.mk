@@ -12,7 +12,9 @@ PARTITION_SCRIPTS      = flow/scripts
 # Sources
 # ----------------------------------------------------------------------------
 
-export VERILOG_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/l1i_partition.json'))['files']))")
+# The final revision builds from the patched copy's file list.
+PARTITION_DESIGN_JSON ?= designs/l1i_partition.json
+export VERILOG_FILES  := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PARTITION_DESIGN_JSON)'))['files']))")
 export SDC_FILE        = constraints/l1i_partition_func.sdc
 
 # The SDC is sourced again after the clock tree, when SDC_FILE is no longer set.

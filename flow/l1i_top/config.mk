@@ -135,15 +135,16 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PLACE_DENSITY          = 0.40
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/pre_gpl.tcl
 export TABLE_PAD_SITES        = 2
-# Regions of the four table copies (um): side by side along the strip west
-# of the east column, each as wide as given, from the given height below the
-# north edge to a gap under it that keeps the north pins' registers free.
-export TABLE_REGION_WIDTH     = 90
-export TABLE_REGION_HEIGHT    = 42
-export TABLE_REGION_NORTH_GAP = 4
+# Regions of the four table copies (um): stacked in the south of the east
+# column between the given distances from the die's east edge, each of the
+# given height, from the given distance above the south edge.
+export TABLE_REGION_WEST      = 68
+export TABLE_REGION_EAST      = 11
+export TABLE_REGION_SOUTH     = 2
+export TABLE_REGION_HEIGHT    = 24
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_gpl.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # A synchroniser's first stage never ends a chain

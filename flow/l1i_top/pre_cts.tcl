@@ -8,23 +8,6 @@ source $::env(PROJECT_ROOT)/flow/scripts/pre_cts.tcl
 # east-west wires of the trunk and the strip lie on M6.
 set_wire_rc -clock -layer M6
 
-# Table regions off
-# The regions of the class table copies (pre_gpl.tcl) steer global placement
-# only. The tree's and the repairs' buffers join no group, and detailed
-# placement could not move them out of the regions again (run 20, DPL-0036),
-# so the regions end before the tree is built.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    if {[string match class_table* [$group getName]]} {
-        odb::dbGroup_destroy $group
-    }
-}
-foreach region [$block getRegions] {
-    if {[string match class_table* [$region getName]]} {
-        odb::dbRegion_destroy $region
-    }
-}
-
 # East column on a tree of its own
 # The partitions block the south of the die west of the east column, so the
 # tree builder's branch points for the column's registers fell in the strip

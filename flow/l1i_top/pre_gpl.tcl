@@ -19,23 +19,25 @@ utl::info FLW 951 "Padded [llength $table_cells] cells of the class table by\
 
 # Table copies apart
 # The four copies of the table, each read by one word of the beat, were
-# placed over one another (run 20: all four within x = 553 to 710 um of the
-# strip), and the global router then found no route through their block. Each
-# copy gets a region of its own along the strip, one beside the next from
-# the east column westwards, which its flops, clock gates and named cells
-# must keep to.
+# placed over one another in the strip (run 20: all four within x = 553 to
+# 710 um), and regions side by side along the strip still left the global
+# router 615 overflowing gcells, most of them where the east-west buses pass
+# the west end of the regions (run 20b). The copies are given regions one
+# above the other in the south of the east column instead, beside the L2
+# response register that they read, where the placement left the column
+# almost empty and no bus of the strip passes.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
-set copy_width [expr {round($::env(TABLE_REGION_WIDTH) * $dbu)}]
-set copy_east  [expr {[$die xMax] - round($::env(TOP_EAST_COLUMN) * $dbu)}]
-set copy_south [expr {[$die yMax] - round($::env(TABLE_REGION_HEIGHT) * $dbu)}]
-set copy_north [expr {[$die yMax] - round($::env(TABLE_REGION_NORTH_GAP) * $dbu)}]
+set copy_west   [expr {[$die xMax] - round($::env(TABLE_REGION_WEST) * $dbu)}]
+set copy_east   [expr {[$die xMax] - round($::env(TABLE_REGION_EAST) * $dbu)}]
+set copy_height [expr {round($::env(TABLE_REGION_HEIGHT) * $dbu)}]
+set copy_south  [expr {[$die yMin] + round($::env(TABLE_REGION_SOUTH) * $dbu)}]
 for {set copy 0} {$copy < 4} {incr copy} {
-    set east [expr {$copy_east - $copy * $copy_width}]
+    set south [expr {$copy_south + $copy * $copy_height}]
     set region [odb::dbRegion_create $block class_table$copy]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {$east - $copy_width}] $copy_south $east $copy_north
+    odb::dbBox_create $region $copy_west $south $copy_east [expr {$south + $copy_height}]
     set group [odb::dbGroup_create $region class_table$copy]
     set members 0
     set prefix "u_predecode.g_class\[$copy\].u_table."
@@ -50,5 +52,5 @@ for {set copy 0} {$copy < 4} {incr copy} {
         utl::error FLW 958 "No cells of class table copy $copy found"
     }
     utl::info FLW 959 "Class table copy $copy: $members cells in\
-        x [expr {($east - $copy_width) / $dbu}] to [expr {$east / $dbu}] um"
+        y [expr {$south / $dbu}] to [expr {($south + $copy_height) / $dbu}] um"
 }
