@@ -14,7 +14,6 @@
     "rtl/l1i_partition.sv",
     "rtl/l1i_reset_sync.sv",
     "rtl/l1i_sram_filter.sv",
-    "rtl/l1i_class_table.sv",
     "rtl/l1i_predecode.sv",
     "rtl/l1i_fill_bus.sv",
     "rtl/l1i_miss_arbiter.sv",

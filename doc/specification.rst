@@ -362,17 +362,11 @@ The opcode-class table has 128 entries of 8 bits in flops of the core domain,
 with a clock gate for each entry. It is written from the control registers
 (section 4.8) and is cleared only by a power-on reset (section 6.5).
 
-The table is held in four equal copies (``l1i_class_table``), one for each
-word of the beat, and each copy has a single read, indexed by bits 31:25 of
-its word. A CLASS write is applied to all four copies in the same cycle and a
-power-on reset clears all four, so the copies always hold the same content.
-CLASS reads return the copy of word 0. A single table that served the four
-words and the control registers brought the read wiring of all its bits
-together in one block, and that block congested the router. Separate copies
-can be placed apart, each beside its word's lane of the pre-decoder output.
-
-The copies add 3,072 flops and 384 clock gates to the top, about 1,010 um2 of
-cells after synthesis.
+A single table serves the four words of a beat and the control registers,
+so every bit of it feeds four reads in one place. That block congests the
+router (top runs 13 and 14). Four copies with one read each were tried and
+taken out again, because in every placement tried the global route of the
+top did not converge (top run 20, section 13.1).
 
 4.3 Fill bus
 ------------
@@ -1535,4 +1529,11 @@ e4dc080  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
                                     registered again before it travels, with
                                     hold-off and in-flight counts to match
                                     (section 4.4).
+pending  ``l1i_predecode``          top run 20 global route: with the four copies
+                                    of e4dc080 over one another, along the strip
+                                    or in the east column, 1,383, 615 and 11,914
+                                    gcells still overflowed, where the single
+                                    table had routed globally with none (run
+                                    19). The single table is restored
+                                    (section 4.2).
 =======  =========================  ============================================

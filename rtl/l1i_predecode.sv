@@ -49,10 +49,11 @@ module l1i_predecode (
   end
 
   // --------------------------------------------------------------------------
-  // Write handshake
+  // Opcode-class table
   // --------------------------------------------------------------------------
 
-  logic write_pending;
+  logic        write_pending;
+  logic [31:0] write_bytes;
 
   // A write pending across a core reset is applied once the reset ends
   assign write_pending = (class_write_request != class_write_ack) & rst_n & ~ctl_reset;
@@ -67,40 +68,51 @@ module l1i_predecode (
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Opcode-class table copies
-  // --------------------------------------------------------------------------
+  // One gate an entry, so the entry flops need no hold path. A power-on
+  // reset opens every gate and writes zeros through the shared data.
+  assign write_bytes = power_on_reset ? 32'd0 : class_write_data;
 
-  // Each word reads its own copy, so that the copies can be placed apart,
-  // each beside its lane of fill_ops. CLASS reads take the copy of word 0.
-  logic [7:0]    class_value [4];
-  // verilator lint_off UNUSEDSIGNAL
-  logic [1023:0] copy_flat   [4];
-  // verilator lint_on UNUSEDSIGNAL
+  for (genvar entry = 0; entry < 128; entry++) begin : g_class
+    logic       entry_enable;
+    logic       entry_clk;
+    logic [7:0] entry_class;
 
-  for (genvar word = 0; word < 4; word++) begin : g_class
-    l1i_class_table u_table (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .power_on_reset (power_on_reset),
-      .write_enable   (write_pending),
-      .write_index    (class_write_index),
-      .write_data     (class_write_data),
-      .write_strobe   (class_write_strobe),
-      .read_index     (fill_words[32 * word + 25 +: 7]),
-      .read_class     (class_value[word]),
-      .table_flat     (copy_flat[word])
+    assign entry_enable = power_on_reset | (write_pending & (class_write_index == entry[6:2]) & class_write_strobe[entry % 4]);
+
+    l1i_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
     );
-  end
 
-  assign class_table_flat = copy_flat[0];
+    always_ff @(posedge entry_clk) begin
+      entry_class <= write_bytes[8 * (entry % 4) +: 8];
+    end
+
+    assign class_table_flat[8 * entry +: 8] = entry_class;
+  end
 
   // --------------------------------------------------------------------------
   // Word to op
   // --------------------------------------------------------------------------
 
   // Each op is carried as {class, word}. The sign extension is wired at the
-  // fill bus output.
+  // fill bus output. The table read is an AND-OR over a one-hot select,
+  // which maps to far fewer cells than a 128-way multiplexer tree.
+  logic [6:0] class_index [4];
+  logic [7:0] class_value [4];
+
+  always_comb begin
+    for (int word = 0; word < 4; word++) begin
+      class_index[word] = fill_words[32 * word + 25 +: 7];
+      class_value[word] = 8'd0;
+      for (int entry = 0; entry < 128; entry++) begin
+        class_value[word] = class_value[word] | ({8{class_index[word] == entry[6:0]}} & class_table_flat[8 * entry +: 8]);
+      end
+    end
+  end
+
   always_comb begin
     for (int word = 0; word < 4; word++) begin
       fill_ops[40 * word +: 32]     = fill_words[32 * word +: 32];

@@ -135,16 +135,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scripts/scan_replace.tcl
 export PLACE_DENSITY          = 0.40
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/pre_gpl.tcl
 export TABLE_PAD_SITES        = 2
-# Regions of the four table copies (um): stacked in the south of the east
-# column between the given distances from the die's east edge, each of the
-# given height, from the given distance above the south edge.
-export TABLE_REGION_WEST      = 68
-export TABLE_REGION_EAST      = 11
-export TABLE_REGION_SOUTH     = 2
-export TABLE_REGION_HEIGHT    = 24
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/post_gpl.tcl
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # A synchroniser's first stage never ends a chain
@@ -160,7 +153,7 @@ export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/pre_cts.tcl
 export TOP_EAST_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 
 # BUFx8 leaves, as in the partition: the stock BUFx24 went under every one of
-# the class table's 512 clock gates, which drive eight flops each. Buffers
+# the class table's 128 clock gates, which drive eight flops each. Buffers
 # every 100 um along the branches, so that the builder buffers the strip's
 # long branches itself.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \

@@ -24,7 +24,7 @@ set_global_routing_layer_adjustment M3 $::env(GRT_M3_ADJUST)
 
 # Local clock nets without the double-spacing rule
 # The tree builder gives the root net of every clock gate a double-spacing
-# rule. At the top those are the class table's 512 gated nets of eight
+# rule. At the top those are the class table's 128 gated nets of eight
 # flops each, short nets that then took two tracks each in the densest spot
 # of the strip. The rule is kept on nets that span more than the limit.
 set local_limit [ord::microns_to_dbu $::env(CLOCK_NDR_MIN_SPAN)]

@@ -47,7 +47,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,\
   flow/scripts/tapcell.tcl,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,\
-  $(TOP_STAMPS)/floorplan.sha $(TOP_HOOKS)/pre_gpl.tcl $(TOP_HOOKS)/post_gpl.tcl $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl,))
+  $(TOP_STAMPS)/floorplan.sha $(TOP_HOOKS)/pre_gpl.tcl $(TOP_HOOKS)/scan_stitch.tcl $(TOP_HOOKS)/place_repair.tcl,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,\
   $(TOP_STAMPS)/place.sha flow/scripts/pre_cts.tcl $(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
