@@ -1529,7 +1529,7 @@ e4dc080  ``l1i_predecode``          top run 14 router pass 2: 3,899 of 4,615
                                     registered again before it travels, with
                                     hold-off and in-flight counts to match
                                     (section 4.4).
-pending  ``l1i_predecode``          top run 20 global route: with the four copies
+e7eef5f  ``l1i_predecode``          top run 20 global route: with the four copies
                                     of e4dc080 over one another, along the strip
                                     or in the east column, 1,383, 615 and 11,914
                                     gcells still overflowed, where the single
