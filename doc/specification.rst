@@ -1533,7 +1533,7 @@ e7eef5f  ``l1i_predecode``          top run 20 global route: with the four copie
                                     of e4dc080 over one another, along the strip
                                     or in the east column, 1,383, 615 and 11,914
                                     gcells still overflowed, where the single
-                                    table had routed globally with none (run
-                                    19). The single table is restored
+                                    table had routed globally with none on the
+                                    same flow. The single table is restored
                                     (section 4.2).
 =======  =========================  ============================================

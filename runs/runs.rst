@@ -36,6 +36,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 17   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
 18   l1i_partition  be906c8       router (failed)    .          .           .         .         .      .
 19   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         3,581  3,253 um2
+20   l1i_top        on run 21     global route       -21.7      .           -14.8     615       .      .
 21   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
@@ -52,7 +53,9 @@ markers against run 13's 31,466 and 13,692.
 Run 18 stopped in the detailed-route stage and has no figures; run 19's DRC
 column counts the router check's spacing markers of a database whose wires
 the extraction had reordered. Run 20 is the top of the committed flow on run
-21's partition (record beside this file).
+21's partition with four class table copies, stopped in global route; its
+row gives setup and hold after the tree of its third placement and the least
+overflow of its three placements (the second).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
