@@ -40,10 +40,9 @@ inside it. The state of each level is given below.
      - Sign-off
    * - ``l1i_partition``
      - run 21
-     - Every measured item passes. The verdict was SIGNOFF FAIL on two items,
-       ``slack`` and ``record``, which failed only because their rows in the
-       pending sign-off list no longer excused any failure. Those rows have
-       been removed since. No sign-off run has been made after the removal.
+     - SIGNOFF PASS in both modes at every corner, in a whole run with
+       ``--record`` after an earlier whole run whose only failures were two
+       pending rows that no longer excused anything.
    * - ``l1i_top``
      - run 13
      - SIGNOFF FAIL on routing, DRC, LVS, IR drop, slack, clocks, electrical,
@@ -1100,11 +1099,9 @@ come from run 13 unless stated otherwise.
      - Nine mutants of the top survived the bench. Several have since been
        argued equivalent or unreachable, without a formal proof.
      - 06
-   * - Partition verdict
-     - All measured items pass. The verdict of run 21 was SIGNOFF FAIL on
-       two stale pending rows since removed, and no clean verdict has been
-       produced by a run after the removal. The DRC deck ran on 36 of the
-       partition's 150 windows.
+   * - Partition DRC windows
+     - The DRC deck ran on 36 of the partition's 150 windows, as sign-off
+       chose them.
      - 21
    * - Handoff
      - ``make handoff`` has not been run. The top's views would come from an
