@@ -27,9 +27,11 @@ open item stands in `signoff/pending` with its figure.
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
 patches in `eco/` with its bench (`+test=prefetch`, 18 cases, passing on the
-patched copy). Its partition is built by `make final-partition` and judged by
-`make final-signoff` against the base's pins, pin order and outline; that
-build had not been judged when these figures were taken.
+patched copy). Its partition, built by `make final-partition` and judged by
+`make final-signoff` (run 22), keeps the base's pins, pin order and outline,
+meets setup (+6.8 ps) and hold (+2.0 ps), and fails on one clock pin's slew
+(64 ps against 60 ps at TT) and the mutant bar (83.3% against 85%). The top's
+ECO has not been started.
 
 ## Targets and results
 
@@ -85,8 +87,8 @@ off, with its router hot spot in the opcode-class table's block, setup and
 hold at the strip and its inputs, port skew, slew, the routed trunk's balance
 and the east column's static drop still to be judged there (runs 13, 14, 20);
 flat timing and the targets check on a top built on run 21's partition; the
-final revision's partition judged against the base, its top ECO on the routed
-base top, and the hand-off views of both revisions; the top's own logic, 81%
+final revision's clock-pin slew and mutants (run 22), its top ECO on the
+routed base top, and the hand-off views of both revisions; the top's own logic, 81%
 over its planned cell count; the partition level's nine surviving mutants,
 not examined (run 06); `make signoff` and `make handoff`, written but never
 run whole from a clean checkout.
