@@ -25,8 +25,10 @@ Partition clock pins                   210.8 to 212.4   330.6 to 332.4
 Partition register mean (pin + view)   378.7            606.8
 Top ``clk`` register mean              400.8            618.1
 Top ``clk_ctl`` register mean          373.9            635.0
-Root delay buffers                     register tree 1, trunk 1, ``clk_ctl`` 18
 =====================================  ===============  ===============
+
+The roots were delayed by one buffer on the register tree, one on the trunk
+and 18 on ``clk_ctl``.
 
 The top's own register tree did not. Its arrivals at the fast corner, by
 unit, spread as follows.

@@ -34,7 +34,7 @@ hold, func, FF                  +8.7 ps                 +2.0 ps
 slew, SS                        pass                    pass
 clock-pin slew, TT              pass                    64.0 ps on 1 pin
 power, TT                       58.4 mW                 58.7 mW
-bench (workload, with prefetch) 4.0 ops, 5 cycles       4.0 ops, 5 cycles
+bench workload                  4.0 ops, 5 cycles       4.0 ops, 5 cycles
 mutants, all / control          86.7% / 75%             83.3% / pass
 router markers, DRC, LVS        0, pass, pass           0, pass, pass
 ==============================  ======================  ======================
