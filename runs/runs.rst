@@ -39,6 +39,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 20   l1i_top        on run 21     global route       -21.7      .           -14.8     615       .      .
 21   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
 22   l1i_partition  final, eco/   GDS, sign-off      +6.8       0           +2.0      0         0 (0)  3,385 um2
+23   l1i_top        on run 21     global route       +16.1      .           -37.0     826       .      .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -57,7 +58,8 @@ the extraction had reordered. Run 20 is the top of the committed flow on run
 21's partition with four class table copies, stopped in global route; its
 row gives setup and hold after the tree of its third placement and the least
 overflow of its three placements (the second). Run 22 is the final
-revision's partition, built from the patched sources.
+revision's partition, built from the patched sources. Run 23's setup and
+hold are those after the tree; its global route stopped with overflow.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -19,8 +19,10 @@ skew, slew and IR drop. The top flow has since been changed at those causes
 (runs 14 and 20): clock nets on M5 to M7 with the trunk's legs on M6
 corridors, bank straps for the static drop, registers before the strip
 crossings, and an SLVT swap of slow drivers on the routed database. On the
-RTL before the strip registers it routed globally with no overflow (run 20's
-reference), and it has not been routed in detail. Four
+committed sources its tree meets setup (+16.1 ps) and balances the partition
+pins within 2 ps on the placement estimate, but its global route stops with
+826 overflows in the opcode-class table's block (run 23), which the RTL
+before the strip registers had routed without (run 20's reference). Four
 copies of the opcode-class table, meant to relieve the router, did not route
 globally in any of three placements and were taken out again (run 20). Every
 open item stands in `signoff/pending` with its figure.
