@@ -206,7 +206,10 @@ export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 # The post-tree repair stands, and slew is mended on the routed wires
 # (slew_eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-export GRT_LAYER_ADJUST      = 0.15
+
+# M4 to M7 keep a tenth in reserve. With 0.15, M6 in the class table's block
+# lacked one or two tracks in 23 gcells and global route stopped (run 23).
+export GRT_LAYER_ADJUST      = 0.10
 export GRT_M2_ADJUST         = 0.55
 export GRT_M3_ADJUST         = 0.35
 export DETAILED_ROUTE_END_ITERATION = 20

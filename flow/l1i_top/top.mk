@@ -8,7 +8,7 @@ TOP_WORK    = $(CURDIR)/build/l1i_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/l1i_top/base
 TOP_HOOKS   = $(CURDIR)/flow/l1i_top
 TOP_CONFIG  = $(TOP_HOOKS)/config.mk
-TOP_CORES   = 4
+TOP_CORES   = 8
 
 # The platform sets DONT_USE_CELLS after the design's settings, so the lists
 # go on the command line. DFFHQx4 has no scan twin, and synthesis leaves SLVT
