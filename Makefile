@@ -258,9 +258,12 @@ FINAL_PARTITION_DIR = build/l1i_partition_final
 eco-source:
 	PYTHON_EXE=$(PYTHON_EXE) bash scripts/eco_source.sh $(ECO_SRC)
 
+# Routed clock leaves are judged again in the final revision only, so that
+# the base partition's scripts give the base database unchanged.
 final-partition: eco-source
 	$(MAKE) --no-print-directory partition-final PARTITION_DIR=$(FINAL_PARTITION_DIR) \
-	  PARTITION_DESIGN_JSON=$(ECO_SRC)/designs/l1i_partition.json
+	  PARTITION_DESIGN_JSON=$(ECO_SRC)/designs/l1i_partition.json \
+	  PARTITION_ORFS_ARGS='SLEW_ECO_CLOCK_PS=60'
 
 final-signoff:
 	signoff run signoff/l1i_partition_final.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_partition_final

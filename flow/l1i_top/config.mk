@@ -198,6 +198,7 @@ export CLOCK_NDR_MIN_SPAN    = 40
 # pre_grt.tcl keeps free and pre_drt.tcl hands to the trunk
 export TRUNK_GCELL           = 0.57
 export SLEW_ECO_LIMIT_PS     = 300
+export SLEW_ECO_CLOCK_PS     = 60
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 
 # No repair at global route: the trunk's global route detours round its own

@@ -75,6 +75,24 @@ foreach net [get_nets -hierarchical *] {
     }
 }
 
+# Drivers of slow register clock pins
+# Sign-off holds clock pins to 60 ps at TT. A leaf of a gated op-buffer entry
+# read 25 ps at the tree's placement estimate and 73 ps at SS once routed
+# (final partition, run 22), so leaves are judged again on the routed wires
+# where SLEW_ECO_CLOCK_PS is set.
+if {[info exists ::env(SLEW_ECO_CLOCK_PS)]} {
+    set clock_threshold [sta::time_sta_ui [expr {$::env(SLEW_ECO_CLOCK_PS) * 1e-12}]]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[slow_slew $pin] <= $clock_threshold} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
+        }
+    }
+}
+
 # SLVT twins
 set swapped 0
 set handle [open $swap_list w]
