@@ -139,6 +139,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/place_repair.tcl
+export PARTITION_OUTPUT_SPAN  = 50
+export PARTITION_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
+export REPEATER_PITCH         = 100
 
 # A synchroniser's first stage never ends a chain
 export SCAN_TAIL_EXCLUDE      = *stage_n*

@@ -6,6 +6,71 @@
 # into the east column, which only placement shows, so setup is repaired here
 # before the tree. Hold waits for the tree.
 estimate_parasitics -placement
+
+# Partition outputs across the strip
+# The resizer repairs no net whose driver is a hardened block's pin, so the
+# partitions' miss and acknowledge outputs crossed up to 372 um of the strip
+# with no buffer (miss_tag: 907 ps of slew at placement, 1,009 ps routed at
+# SS, run 24). Each output net longer than PARTITION_OUTPUT_SPAN gets a
+# buffer beside its pin, whose net the resizer then repairs like any other.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set span_limit [expr {$::env(PARTITION_OUTPUT_SPAN) * $dbu}]
+set buffered 0
+foreach pin [get_pins -of_objects [get_cells u_cluster*] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] < $span_limit} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$pin_box yMax] / double($dbu)}]
+    insert_buffer -buffer_cell $::env(PARTITION_OUTPUT_BUFFER) -net [get_nets -of_objects $pin] \
+        -location [list $x $y] -buffer_name partition_out_$buffered -net_name partition_out_net_$buffered
+    incr buffered
+}
+utl::info FLW 939 "$buffered partition outputs buffered at their pins"
+detailed_placement
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Constant partition outputs
+# miss_type and miss_tag[2] are constant in this revision and held so by case
+# analysis, and the resizer leaves such nets as they are (slice_tag[0][2]:
+# 1,632 ps of slew at placement, run 26), while sign-off holds them to the
+# slew limit too. Each net still over the limit gets a chain of repeaters
+# from its load back towards its driver, one every REPEATER_PITCH um.
+set slew_limit [sta::time_sta_ui 250e-12]
+set repeaters 0
+foreach buffer [get_cells partition_out_*] {
+    set driver [get_pins -of_objects $buffer -filter "direction == output"]
+    set loads [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+    if {[llength $loads] != 1 || [get_property [lindex $loads 0] slew_max] <= $slew_limit} continue
+
+    set from [[sta::sta_to_db_pin $driver] getBBox]
+    set load [lindex $loads 0]
+    set to [[sta::sta_to_db_pin $load] getBBox]
+    set x0 [expr {[$from xCenter] / double($dbu)}]
+    set y0 [expr {[$from yCenter] / double($dbu)}]
+    set x1 [expr {[$to xCenter] / double($dbu)}]
+    set y1 [expr {[$to yCenter] / double($dbu)}]
+    set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $::env(REPEATER_PITCH))}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set location [list [expr {$x1 + ($x0 - $x1) * $fraction}] [expr {$y1 + ($y0 - $y1) * $fraction}]]
+        insert_buffer -buffer_cell $::env(PARTITION_OUTPUT_BUFFER) -load_pins $load \
+            -location $location -buffer_name repeater_$repeaters -net_name repeater_net_$repeaters
+        set inserted [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        set load [get_pins -of_objects [get_cells -of_objects $inserted] -filter "direction == input"]
+        incr repeaters
+    }
+}
+utl::info FLW 944 "$repeaters repeaters on constant partition outputs"
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
