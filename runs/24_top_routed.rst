@@ -1,0 +1,91 @@
+==================================================
+Run 24: committed top flow, routed
+==================================================
+
+Run 24 took run 23's placement (commit 47fb764, run 21's partition views)
+through the tree, global route, detailed route, the slew swap and the GDS,
+on 8 threads, and was judged by one whole ``signoff run`` with its own
+output folder.
+
+Global route
+------------
+
+Run 23 had stopped with 826 overflows on M6 in the class table's block, one
+or two tracks short in each of 23 gcells. With M4 to M7 keeping 0.10 in
+reserve instead of 0.15, global route converged after 6 extra iterations
+(run 24a, on run 23's tree, converged after 10)::
+
+   Total          9984197       1703593           17.06%             0 /  0 /  0
+
+Hold after the tree
+-------------------
+
+The tree's hold repair stalled at -37.0 ps on the upload table's input
+registers (RSZ-0064). Their clock leaves are long wires, whose delay scales
+less between corners than that of the cell-dominated leaves near the
+register mean: ``in_count[3]`` is clocked 28 ps before the mean at SS and
+35 ps after it at FF. The post-tree hook now adds a delay cell at each input
+register still under the hold margin, sized from its setup slack::
+
+   [INFO FLW-0938] 41 delay cells at input registers under the hold margin
+
+Hold after the tree went from -37.0 to -6.4 ps on the placement estimate
+with both corners loaded, which reads the budgets from a reference register
+12.6 ps early at FF; setup stayed at +6.2 ps.
+
+Detailed route
+--------------
+
+The router reached no marker in 71 minutes (21.1 GB peak)::
+
+   iteration   0      1      2      3    4   5   6   7   8
+   markers     19151  4563   4477   345  72  6   3   3   0
+
+The slew swap found 422 drivers of pins over 300 ps at SS on the extracted
+wires and swapped 417 of them to SLVT, which left 346 pins over the limit.
+
+Sign-off
+--------
+
+The whole run (``-j 6``) passed lock, size, design, placement, structure,
+grid, crossings, power, bench, macros, coverage, exceptions, constrained,
+sdc, gatesim and rtl. It found the routing and LVS items clean, so their
+pending rows of run 13 no longer apply. It failed these:
+
+* ``ir``: 3.97% on VDD and 4.02% on VSS, at the partitions' supply nodes.
+  Run 13 had counted the partitions with no power, because the partition's
+  own run then was parasitics only. With 58.4 mW in each partition, the
+  feed points of the chip grid every 21.6 um on every fourth M7 strap are
+  too sparse for the top's M7 and M6 straps.
+* ``clocks``: the core reset synchroniser's first stage is clocked 52.3 ps
+  after the register mean at SS (limit 50 ps), on a clock leaf that spans
+  195 um from the reset pins. Nine clock pins of the filter's invalidation
+  queue read up to 85.8 ps of slew at TT (limit 60 ps).
+* ``electrical``: the arbiter slices' ``miss_tag[2]`` registers, driven
+  straight by the partitions' pins over up to 480 um (1,009 ps of slew at
+  SS). The resizer repairs no net whose driver is a hardened block's pin,
+  nor one that case analysis holds constant.
+
+The table below gives the main figures against run 13, the last routed top.
+
+=========================  ===================  ===================
+Item                       Run 13               Run 24
+=========================  ===================  ===================
+global route overflow      0 (stock repair)     0
+router markers             12,345 after 3       0 after 8
+routing, LVS (sign-off)    fail                 pass
+IR drop, VDD               2.62% (no partition  3.97% (partitions
+                           power)               at 58.4 mW)
+port skew, SS              293.8 ps             52.3 ps
+clock-pin slew, TT         75.7 ps (2 pins)     85.8 ps (9 pins)
+=========================  ===================  ===================
+
+With feed points every 10.8 um on every second M7 strap (four times as many,
+``--only ir`` on the same layout, own output folder), the drop read 2.06% on
+VDD and 2.07% on VSS, still over the top's 1.0%, so the feed points were left
+at the integration notes' 21.6 um and the grid itself has to carry more: the
+top's M7 and M6 straps are 0.544 and 0.288 um wide at a 5.4 um pitch. No
+wider grid was run.
+
+Run 26 follows from here, with buffers at the partition outputs and
+repeaters on their constant ones at placement.
