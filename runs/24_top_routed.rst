@@ -47,11 +47,19 @@ wires and swapped 417 of them to SLVT, which left 346 pins over the limit.
 Sign-off
 --------
 
-The whole run (``-j 6``) passed lock, size, design, placement, structure,
-grid, crossings, power, bench, macros, coverage, exceptions, constrained,
-sdc, gatesim and rtl. It found the routing and LVS items clean, so their
-pending rows of run 13 no longer apply. It failed these:
+The whole run (``-j 6``, 100 minutes, most of them in drc) passed lock,
+size, design, placement, structure, grid, crossings, power, bench, macros,
+coverage, exceptions, constrained, sdc, gatesim, rtl, mutants, equiv,
+parasitics, corners and goals. It found routing, DRC and LVS clean, so their
+pending rows of run 13 no longer apply. It left these open:
 
+* ``slack``: setup -268.1 ps at SS on 547 endpoints, worst from the miss
+  arbiter's ``ready_late[1]`` to ``queue_line[3][21]``, and hold -41.2 ps at
+  FF on 260 endpoints, worst between the fill bus's delay registers
+  (``delay[1][8]`` to ``delay[2][8]``). The tree's repair saw +6.2 and
+  -6.4 ps on the placement estimate. The flow repairs nothing after that,
+  since its repair at global route chased the trunk's estimate (run 14) and
+  repair after detailed route does not work yet (run 18).
 * ``ir``: 3.97% on VDD and 4.02% on VSS, at the partitions' supply nodes.
   Run 13 had counted the partitions with no power, because the partition's
   own run then was parasitics only. With 58.4 mW in each partition, the
@@ -61,10 +69,14 @@ pending rows of run 13 no longer apply. It failed these:
   after the register mean at SS (limit 50 ps), on a clock leaf that spans
   195 um from the reset pins. Nine clock pins of the filter's invalidation
   queue read up to 85.8 ps of slew at TT (limit 60 ps).
-* ``electrical``: the arbiter slices' ``miss_tag[2]`` registers, driven
-  straight by the partitions' pins over up to 480 um (1,009 ps of slew at
-  SS). The resizer repairs no net whose driver is a hardened block's pin,
-  nor one that case analysis holds constant.
+* ``electrical``: 346 pins over the slew limit at SS, worst 1,009 ps at the
+  arbiter slices' ``miss_tag[2]`` registers, driven straight by the
+  partitions' pins over up to 480 um. The resizer repairs no net whose
+  driver is a hardened block's pin, nor one that case analysis holds
+  constant.
+* ``levels``: the partition's whole run predates the change of
+  ``l1i_predecode.sv`` that its bench reads.
+* ``record``: the top has no row in ``runs/signoff.csv``.
 
 The table below gives the main figures against run 13, the last routed top.
 
@@ -78,6 +90,9 @@ IR drop, VDD               2.62% (no partition  3.97% (partitions
                            power)               at 58.4 mW)
 port skew, SS              293.8 ps             52.3 ps
 clock-pin slew, TT         75.7 ps (2 pins)     85.8 ps (9 pins)
+setup, SS                  -148.8 ps            -268.1 ps
+hold, FF                   -176.9 ps            -41.2 ps
+slew, SS                   590 pins             346 pins
 =========================  ===================  ===================
 
 With feed points every 10.8 um on every second M7 strap (four times as many,

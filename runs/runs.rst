@@ -40,15 +40,16 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 21   l1i_partition  be906c8       GDS, sign-off      +6.2       0           +8.7      0         0 (0)  3,253 um2
 22   l1i_partition  final, eco/   GDS, sign-off      +6.8       0           +2.0      0         0 (0)  3,385 um2
 23   l1i_top        on run 21     global route       +16.1      .           -37.0     826       .      .
+24   l1i_top        on run 21     GDS, sign-off      -268.1     -42,200     -41.2     0         0 (0)  6,310 um2
+25   l1i_partition  final, eco/   GDS, clocks only   .          .           .         0         .      3,385 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
 own checks on bad inputs and run 06 the mutants. The placed pictures are
 ``l1i_partition_placed.png`` (run 03) and ``l1i_top_placed.png`` (run 05),
-the routed partition is ``l1i_partition_routed.png`` (run 09) and the routed
-top ``l1i_top_routed.png`` (run 13). Run 13's DRC count is the deck's
-markers of classes that a stock block does not have; its router left 12,345
-markers. Run 14's rows are the flow's figures with its own margins, the
+the routed partition is ``l1i_partition_routed.png`` (run 09). Run 13's
+DRC count is the deck's markers of classes that a stock block does not have;
+its router left 12,345 markers. Run 14's rows are the flow's figures with its own margins, the
 global route being its third pass (c), stopped in hold repair; its router's
 first two passes, on a global route without repair, left 19,157 and 4,615
 markers against run 13's 31,466 and 13,692.
@@ -60,6 +61,10 @@ row gives setup and hold after the tree of its third placement and the least
 overflow of its three placements (the second). Run 22 is the final
 revision's partition, built from the patched sources. Run 23's setup and
 hold are those after the tree; its global route stopped with overflow.
+Run 24 is the first routed top of the committed flow, judged by a whole
+sign-off run; its routed picture is ``l1i_top_routed.png``. Run 25 swapped
+the final partition's slow clock leaf on run 22's routed database and was
+judged by the clocks check alone.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -12,54 +12,52 @@ control registers. There are 72 SRAM macros in all.
 
 The design is **not signed off**: the partition is, the top is not. The
 partition of the committed flow (run 21) gives SIGNOFF PASS in both modes at
-every corner, and its figures are recorded in `runs/signoff.csv`. The top's
-latest whole sign-off run is still run 13, routed on an older flow with the
-partition of run 09, and it fails on its router's leftovers, timing, clock
-skew, slew and IR drop. The top flow has since been changed at those causes
-(runs 14 and 20): clock nets on M5 to M7 with the trunk's legs on M6
-corridors, bank straps for the static drop, registers before the strip
-crossings, and an SLVT swap of slow drivers on the routed database. On the
-committed sources its tree meets setup (+16.1 ps) and balances the partition
-pins within 2 ps on the placement estimate, but its global route stops with
-826 overflows in the opcode-class table's block (run 23), which the RTL
-before the strip registers had routed without (run 20's reference). Four
-copies of the opcode-class table, meant to relieve the router, did not route
-globally in any of three placements and were taken out again (run 20). Every
-open item stands in `signoff/pending` with its figure.
+every corner, and its figures are recorded in `runs/signoff.csv`. The top of
+the committed flow was routed in detail for the first time in run 24 (commit
+b496701 on run 21's partition): global route converged, the router left no
+marker, and sign-off passed DRC, LVS and routing with 21 of 30 checks. It
+fails on timing that only the routed wires show (setup -268.1 ps in the miss
+arbiter, hold -41.2 ps in the fill bus's delay registers), on static IR drop
+(3.97%, now that the partitions count with their 58.4 mW each), on one
+clock leaf of 195 um and nine slow clock pins, and on the partitions' long
+output nets, which the resizer left unbuffered. The flow now buffers those
+outputs at placement (run 26, not yet judged routed). Every open item stands
+in `signoff/pending` with its figure.
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
 patches in `eco/` with its bench (`+test=prefetch`, 18 cases, passing on the
 patched copy). Its partition, built by `make final-partition` and judged by
-`make final-signoff` (run 22), keeps the base's pins, pin order and outline,
-meets setup (+6.8 ps) and hold (+2.0 ps), and fails on one clock pin's slew
-(64 ps against 60 ps at TT) and the mutant bar (83.3% against 85%). The top's
-ECO has not been started.
+`make final-signoff` (run 22), keeps the base's pins, pin order and outline
+and meets setup (+6.8 ps) and hold (+2.0 ps). It fails on one clock pin's
+slew (62.0 ps against 60 ps at TT after an SLVT swap of its leaf, run 25) and
+on the mutant bar (83.3% against 85%). The top's ECO has not been started.
 
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 13 (flow of
-commit 7e40da3, on run 09's partition), or the project's own checks on that
-layout where so marked. The bench, mutant and coverage figures come from
+7b72882, RTL of be906c8). The top figures are sign-off's from run 24 (flow of
+commit b496701, RTL of 976bd34, on run 21's partition), or the project's own
+checks on run 13's layout (flow of commit 7e40da3, on run 09's partition)
+where so marked, since they were not run on run 24. The bench, mutant and coverage figures come from
 `make ci` on commit 905a97a. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -148.8 ps on 559 endpoints; flat -233.3 ps (own check) | runs 21, 13 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -176.9 ps on 374 endpoints; flat -192.1 ps (own check) | runs 21, 13 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -268.1 ps on 547 endpoints; flat -233.3 ps (own check, run 13) | runs 21, 24 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -41.2 ps on 260 endpoints; flat -192.1 ps (own check, run 13) | runs 21, 24 |
 | Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.0 ps (SS) and 61.7 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 13 |
-| Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 13 |
-| Port skew | 50 ps at port registers | partition passes; top 293.8 ps | runs 21, 13 |
+| Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
+| Port skew | 50 ps at port registers | partition passes; top 52.3 ps at one of 419 (the core reset synchroniser) | runs 21, 24 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 13, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 13 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top 12,345 router markers left | runs 21, 13 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; DRC, LVS and router clean at both levels | runs 21, 24 |
 | SLVT share | at most 25% | partition 0.1%, top 0.9% | runs 09, 13 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 2.62% | runs 21, 13 |
-| Slew, load | library limits | partition passes (4 drivers swapped to SLVT after routing); top 590 pins over at SS | runs 21, 13 |
-| Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 62.8 mW for its own logic and filter banks, the partitions' views carrying no power | runs 21, 13 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 3.97% on VDD, 4.02% on VSS | runs 21, 24 |
+| Slew, load | library limits | partition passes (4 drivers swapped to SLVT after routing); top 346 pins over at SS, 417 drivers swapped | runs 21, 24 |
+| Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
 | Filter lookups a cycle | one every two cycles (0.5) | 0.5, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -80,21 +78,23 @@ four-state reset check; the scan shift through every chain, with a check
 that `scan_en` and `test_mode` hold steady across capture, seen to fail on a
 bad case; the constraints of both modes and both levels; the partition,
 signed off (run 21) with its LEF and Liberty views written one corner a
-session; the own checks for flat timing and for the targets that sign-off
-does not measure (run 10); the final drop's specification, review, models,
-RTL and bench patches.
+session; the top's global and detailed route on the committed flow, clean
+in sign-off's routing, DRC and LVS (run 24); the own checks for flat timing
+and for the targets that sign-off does not measure (run 10); the final
+drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top, which has to be routed in detail on the committed flow and signed
-off, with its router hot spot in the opcode-class table's block, setup and
-hold at the strip and its inputs, port skew, slew, the routed trunk's balance
-and the east column's static drop still to be judged there (runs 13, 14, 20);
-flat timing and the targets check on a top built on run 21's partition; the
-final revision's clock-pin slew and mutants (run 22), its top ECO on the
-routed base top, and the hand-off views of both revisions; the top's own logic, 81%
-over its planned cell count; the partition level's nine surviving mutants,
-not examined (run 06); `make signoff` and `make handoff`, written but never
-run whole from a clean checkout.
+the top's timing on the routed wires, static IR drop, one long clock leaf
+and nine slow clock pins, and its record row (run 24), with the partition
+outputs' slew repaired at placement in the committed flow but not yet judged
+routed (run 26); the levels check, until the partition's sign-off run is
+repeated on the current RTL; flat timing and the targets check on a top
+built on run 21's partition; the final revision's clock-pin slew and mutants
+(runs 22 and 25), its top ECO on the routed base top, and the hand-off views
+of both revisions; the top's own logic, 81% over its planned cell count; the
+partition level's nine surviving mutants, not examined (run 06);
+`make signoff` and `make handoff`, written but never run whole from a clean
+checkout.
 
 ## Use
 
