@@ -1491,6 +1491,13 @@ line, and it counts prefetch fills among these. The figures of section 11.3
 are measured again with the prefetcher, and the hit latency and the filter
 rate must still meet their goals.
 
+The partition's own bench of the final revision runs ``+test=workload``,
+``+test=prefetch`` and ``+test=partition``. The last holds four cases: a
+replacement check of every set against the tree PLRU, with prefetches held
+at L2 and the sets taken one at a time, an upload of each of the four ways of
+one set, an upload that poisons a miss on which two ports wait, and hits on
+every port while ``op_ready`` is mostly low.
+
 13 Status
 =========
 

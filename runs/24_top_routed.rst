@@ -56,7 +56,10 @@ pending rows of run 13 no longer apply. It left these open:
 * ``slack``: setup -268.1 ps at SS on 547 endpoints, worst from the miss
   arbiter's ``ready_late[1]`` to ``queue_line[3][21]``, and hold -41.2 ps at
   FF on 260 endpoints, worst between the fill bus's delay registers
-  (``delay[1][8]`` to ``delay[2][8]``). The tree's repair saw +6.2 and
+  (``delay[1][8]`` to ``delay[2][8]``). The first hangs on the east
+  column's own tree and the second on the register tree, and once routed
+  they are clocked 110 ps apart at FF, 103 ps of it in one leaf of the
+  register tree with long wires. The tree's repair saw +6.2 and
   -6.4 ps on the placement estimate. The flow repairs nothing after that,
   since its repair at global route chased the trunk's estimate (run 14) and
   repair after detailed route does not work yet (run 18).
