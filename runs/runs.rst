@@ -64,7 +64,8 @@ hold are those after the tree; its global route stopped with overflow.
 Run 24 is the first routed top of the committed flow, judged by a whole
 sign-off run; its routed picture is ``l1i_top_routed.png``. Run 25 swapped
 the final partition's slow clock leaf on run 22's routed database and was
-judged by the clocks check alone.
+judged by the clocks check alone. Run 27 records the final revision's
+mutant check after its bench gained two runs, and has no row.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -30,8 +30,9 @@ patches in `eco/` with its bench (`+test=prefetch`, 18 cases, passing on the
 patched copy). Its partition, built by `make final-partition` and judged by
 `make final-signoff` (run 22), keeps the base's pins, pin order and outline
 and meets setup (+6.8 ps) and hold (+2.0 ps). It fails on one clock pin's
-slew (62.0 ps against 60 ps at TT after an SLVT swap of its leaf, run 25) and
-on the mutant bar (83.3% against 85%). The top's ECO has not been started.
+slew (62.0 ps against 60 ps at TT after an SLVT swap of its leaf, run 25).
+Its mutants, 83.3% in run 22, reach 100% with two more bench runs (run 27,
+mutant check alone). The top's ECO has not been started.
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ where so marked, since they were not run on run 24. The bench, mutant and covera
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
 | Filter lookups a cycle | one every two cycles (0.5) | 0.5, also with the prefetcher | bench `+test=workload`, `make ci` |
 | Coverage | 90% of lines and branches | partition 96.5% and 94.1%, top 99.1% and 98.6% | `make ci` |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 75%, top 90% and 75% | `make ci`, run 06 |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 75%, top 90% and 75%; final partition 100% and 95% | `make ci`, runs 06, 27 |
 | Planned cells | 22,000 a partition, 16,000 top's own | 21,929 and about 29,000 after synthesis | runs 21, 13 |
 
 ## What is closed and what is open
@@ -89,8 +90,8 @@ and nine slow clock pins, and its record row (run 24), with the partition
 outputs' slew repaired at placement in the committed flow but not yet judged
 routed (run 26); the levels check, until the partition's sign-off run is
 repeated on the current RTL; flat timing and the targets check on a top
-built on run 21's partition; the final revision's clock-pin slew and mutants
-(runs 22 and 25), its top ECO on the routed base top, and the hand-off views
+built on run 21's partition; the final revision's clock-pin slew (run 25)
+and a whole sign-off run of it after its bench change (run 27), its top ECO on the routed base top, and the hand-off views
 of both revisions; the top's own logic, 81% over its planned cell count; the
 partition level's nine surviving mutants, not examined (run 06);
 `make signoff` and `make handoff`, written but never run whole from a clean
