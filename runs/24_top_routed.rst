@@ -78,7 +78,10 @@ pending rows of run 13 no longer apply. It left these open:
   driver is a hardened block's pin, nor one that case analysis holds
   constant.
 * ``levels``: the partition's whole run predates the change of
-  ``l1i_predecode.sv`` that its bench reads.
+  ``l1i_predecode.sv`` that its bench reads. The partition's whole run was
+  then repeated on the current RTL (``--record``, SIGNOFF PASS, the same
+  figures in ``runs/signoff.csv``), and the levels check alone then passed
+  on run 24's top.
 * ``record``: the top has no row in ``runs/signoff.csv``.
 
 The table below gives the main figures against run 13, the last routed top.

@@ -88,8 +88,7 @@ Open:
 the top's timing on the routed wires, static IR drop, one long clock leaf
 and nine slow clock pins, and its record row (run 24), with the partition
 outputs' slew repaired at placement in the committed flow but not yet judged
-routed (run 26); the levels check, until the partition's sign-off run is
-repeated on the current RTL; flat timing and the targets check on a top
+routed (run 26); flat timing and the targets check on a top
 built on run 21's partition; the final revision's clock-pin slew (run 25)
 and a whole sign-off run of it after its bench change (run 27), its top ECO on the routed base top, and the hand-off views
 of both revisions; the top's own logic, 81% over its planned cell count; the
