@@ -42,6 +42,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 23   l1i_top        on run 21     global route       +16.1      .           -37.0     826       .      .
 24   l1i_top        on run 21     GDS, sign-off      -268.1     -42,200     -41.2     0         0 (0)  6,310 um2
 25   l1i_partition  final, eco/   GDS, clocks only   .          .           .         0         .      3,385 um2
+26   l1i_top        on run 21     GDS, three checks  -242.1     -32,690     -56.5     0         (0)    .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -64,7 +65,9 @@ hold are those after the tree; its global route stopped with overflow.
 Run 24 is the first routed top of the committed flow, judged by a whole
 sign-off run; its routed picture is ``l1i_top_routed.png``. Run 25 swapped
 the final partition's slow clock leaf on run 22's routed database and was
-judged by the clocks check alone. Run 27 records the final revision's
+judged by the clocks check alone. Run 26 is the top with buffered partition
+outputs, judged by sign-off's slack, clocks and electrical checks alone; its
+DRC column gives only the router's markers. Run 27 records the final revision's
 mutant check after its bench gained two runs, and has no row.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with

@@ -20,9 +20,12 @@ fails on timing that only the routed wires show (setup -268.1 ps in the miss
 arbiter, hold -41.2 ps in the fill bus's delay registers), on static IR drop
 (3.97%, now that the partitions count with their 58.4 mW each), on one
 clock leaf of 195 um and nine slow clock pins, and on the partitions' long
-output nets, which the resizer left unbuffered. The flow now buffers those
-outputs at placement (run 26, not yet judged routed). Every open item stands
-in `signoff/pending` with its figure.
+output nets, which the resizer left unbuffered. The committed flow buffers
+those outputs at placement (run 26), which took the worst slew from 1,009 to
+442 ps, but 338 pins of scan hops and strip logic stay over the limit, and
+setup (-242.1 ps) and hold (-56.5 ps) stay open, since the flow repairs
+timing only on the placement estimate. Every open item stands in
+`signoff/pending` with its figure.
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
@@ -85,10 +88,9 @@ and for the targets that sign-off does not measure (run 10); the final
 drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's timing on the routed wires, static IR drop, one long clock leaf
-and nine slow clock pins, and its record row (run 24), with the partition
-outputs' slew repaired at placement in the committed flow but not yet judged
-routed (run 26); flat timing and the targets check on a top
+the top's timing and slew on the routed wires, static IR drop, one long
+clock leaf and nine slow clock pins, and its record row (runs 24 and 26);
+flat timing and the targets check on a top
 built on run 21's partition; the final revision's clock-pin slew (run 25)
 and a whole sign-off run of it after its bench change (run 27), its top ECO on the routed base top, and the hand-off views
 of both revisions; the top's own logic, 81% over its planned cell count; the
