@@ -110,3 +110,19 @@ wider grid was run.
 
 Run 26 follows from here, with buffers at the partition outputs and
 repeaters on their constant ones at placement.
+
+Own checks
+----------
+
+The project's flat timing ran on run 24's sign-off netlists and parasitics
+with run 21's partition, and the targets check on run 24's final database::
+
+   FAIL func slow setup -268.1 ps hold -16.1 ps (setup slack -268.1 ps at 1161 endpoints; hold slack -16.1 ps at 10 endpoints)
+   FAIL func fast setup +113.4 ps hold -44.5 ps (hold slack -44.5 ps at 306 endpoints)
+   FAIL pin_spread      slow: eight clock pins from 287.4 to 307.7 ps, spread 20.3 ps, at most 15 ps
+   PASS register_mean   slow: partitions' registers -9.2 to +11.1 ps from the top's clk registers at 562.2 ps
+   FAIL ctl_mean        fast: clk_ctl registers at 313.4 ps, -50.3 ps from clk's 363.7 ps, at most 30 ps
+
+The trunk's legs on their M6 corridors brought the partition clock pins
+from 45.0 ps of spread (run 13) to 20.3 ps, still over 15 ps. The scan
+shift passed through all 36 chains of run 26's final database.

@@ -43,22 +43,21 @@ The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
 7b72882, RTL of be906c8). The top figures are sign-off's from run 24 (flow of
 commit b496701, RTL of 976bd34, on run 21's partition), or the project's own
-checks on run 13's layout (flow of commit 7e40da3, on run 09's partition)
-where so marked, since they were not run on run 24. The bench, mutant and coverage figures come from
+checks on run 24's layout where so marked; the scan shift ran on run 26's. The bench, mutant and coverage figures come from
 `make ci` on commit 905a97a. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -268.1 ps on 547 endpoints; flat -233.3 ps (own check, run 13) | runs 21, 24 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -41.2 ps on 260 endpoints; flat -192.1 ps (own check, run 13) | runs 21, 24 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.0 ps (SS) and 61.7 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 13 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -268.1 ps on 547 endpoints; flat -268.1 ps (own check) | runs 21, 24 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -41.2 ps on 260 endpoints; flat -44.5 ps (own check) | runs 21, 24 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 27.9 ps (SS) and 50.3 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 24 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
 | Port skew | 50 ps at port registers | partition passes; top 52.3 ps at one of 419 (the core reset synchroniser) | runs 21, 24 |
-| Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 13, 21 |
+| Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
-| Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 13 |
+| Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
 | Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; DRC, LVS and router clean at both levels | runs 21, 24 |
-| SLVT share | at most 25% | partition 0.1%, top 0.9% | runs 09, 13 |
+| SLVT share | at most 25% | partition 0.1%, top 1.3% | runs 09, 24 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 3.97% on VDD, 4.02% on VSS | runs 21, 24 |
 | Slew, load | library limits | partition passes (4 drivers swapped to SLVT after routing); top 346 pins over at SS, 417 drivers swapped | runs 21, 24 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
@@ -90,13 +89,14 @@ drop's specification, review, models, RTL and bench patches.
 Open:
 the top's timing and slew on the routed wires, static IR drop, one long
 clock leaf and nine slow clock pins, and its record row (runs 24 and 26);
-flat timing and the targets check on a top
-built on run 21's partition; the final revision's clock-pin slew (run 25)
-and a whole sign-off run of it after its bench change (run 27), its top ECO on the routed base top, and the hand-off views
-of both revisions; the top's own logic, 81% over its planned cell count; the
-partition level's nine surviving mutants, not examined (run 06);
-`make signoff` and `make handoff`, written but never run whole from a clean
-checkout.
+flat timing (setup -268.1 ps, hold -44.5 ps) and the targets check
+(partition clock pin spread 20.3 ps, `clk_ctl` 50.3 ps early at FF) on run
+24; the final revision's clock-pin slew (run 25) and a whole sign-off run of
+it after its bench change (run 27), its top ECO on the routed base top, and
+the hand-off views of both revisions; the top's own logic, 81% over its
+planned cell count; the partition level's nine surviving mutants, not
+examined (run 06); `make signoff` and `make handoff`, written but never run
+whole from a clean checkout.
 
 ## Use
 
