@@ -15,8 +15,8 @@ partition of the committed flow (run 21) gives SIGNOFF PASS in both modes at
 every corner, and its figures are recorded in `runs/signoff.csv`. The top of
 the committed flow was routed in detail for the first time in run 24 (commit
 b496701 on run 21's partition): global route converged, the router left no
-marker, and sign-off passed DRC, LVS and routing with 21 of 30 checks. It
-fails on timing that only the routed wires show (setup -268.1 ps in the miss
+marker, and sign-off found DRC, LVS and routing clean, beside 21 other
+checks that passed. It fails on timing that only the routed wires show (setup -268.1 ps in the miss
 arbiter, hold -41.2 ps in the fill bus's delay registers), on static IR drop
 (3.97%, now that the partitions count with their 58.4 mW each), on one
 clock leaf of 195 um and nine slow clock pins, and on the partitions' long
