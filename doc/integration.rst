@@ -26,10 +26,12 @@ prefetcher inside the same outline and pins (section 11).
 
 Every figure in these notes names the run that produced it. The partition
 figures come from run 21, a whole sign-off run of the routed partition in
-both modes at every corner (RTL frozen as of commit be906c8). The top figures
-come from run 13, the latest whole sign-off run of the top. Run 13 routed a
-top built on a flow that has since been changed, with the partition of run 09
-inside it. The state of each level is given below.
+both modes at every corner (RTL frozen as of commit be906c8). Most top
+figures come from run 13, a top built on an older flow with the partition of
+run 09 inside it. Run 24, the first routed top of the committed flow with run
+21's partition, gives the top's state and its static drop below; the other
+top figures of these notes have not yet been taken from it. The state of each
+level is given below.
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +46,10 @@ inside it. The state of each level is given below.
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - run 13
-     - SIGNOFF FAIL on routing, DRC, LVS, IR drop, slack, clocks, electrical,
-       levels and record (section 12). The committed top flow has not been
-       routed to the end or signed off.
+     - run 24
+     - Clean in routing, DRC and LVS. Open on slack (setup -268.1 ps, hold
+       -41.2 ps), IR drop, clocks (port skew 52.3 ps at one register, clock
+       pin slew 85.8 ps), slew and record (section 12).
 
 The top level is therefore not signed off, and its views are preliminary.
 The pin positions and the outline of both levels are fixed (Dentil-L1I
@@ -821,18 +823,19 @@ typical corner at which the analysis runs, that is 14 mV inside a partition,
      - tag bank 1 at (58.9, 35.9) um, run 21, pass
    * - ``l1i_top``
      - 1.0%
-     - 2.62% (18.3 mV)
-     - 2.08% (14.5 mV)
-     - filter bank 1 in the north-east corner at (893.3, 182.2) um, run 13,
-       fail
+     - 3.97% (27.8 mV)
+     - 4.02% (28.1 mV)
+     - the partitions' supply nodes (worst ``u_cluster3`` and
+       ``u_cluster6``), run 24, fail
 
 Both analyses are static, with the supplies ideal at the level's pins (the
 partition's 27 M6 straps of each net) or feed points (the top). The top's
-analysis of run 13 takes no current for the partitions, because their
-Liberty views carry no power. The drop in the top's grid under the load of
-the eight partitions has therefore not been analysed. The committed top flow
-gives each filter bank M5 straps at 2.7 um, against one strap of each net
-across a bank in run 13. That change has not been judged by sign-off.
+analysis counts each partition with the 58.4 mW of its own run. Run 13 had
+counted the partitions with no power and read 2.62%, at filter bank 1. With
+feed points at 10.8 um on every second M7 strap, four times as many, the
+top read 2.06% on VDD and 2.07% on VSS (run 24, drop check alone), so the
+top's grid must carry more than its M7 and M6 straps of 0.544 and 0.288 um at
+a 5.4 um pitch do. The feed points stay as section 7.2 gives them.
 
 8 Power
 =======
