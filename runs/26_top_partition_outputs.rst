@@ -51,3 +51,17 @@ The worst setup path is still the miss arbiter's ``ready_late[1]`` into
 ``queue_line[3][*]``, and the worst hold paths are still the fill bus's
 delay registers between the east column's tree and the register tree. Both
 are repaired only on the placement estimate in this flow.
+
+A read of run 26's global route, with the global route's own parasitics and
+no repair, shows where a repair there would start::
+
+   GRT_SLEW_VIOLATIONS 505
+   u_miss_arbiter.queue_line[3][21]$_DFF_P_/D  ...  -147.6 (VIOLATED)
+   u_filter.inv_slice_valid[1]$_SDFF_PN0_/D    ...  -171.2 (VIOLATED)
+   u_cluster6/fetch_addr[0] (l1i_partition)    ...   -60.5 (VIOLATED, hold)
+
+The global route sees the slew pins and the arbiter's setup paths that the
+placement estimate hid, while its hold misses at the partitions' inputs are
+the trunk's estimate, which run 14 found false on the routed layout. A repair
+at global route of slew and setup only, with hold left to the tree's repair,
+follows from this; it was not run.
