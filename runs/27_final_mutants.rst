@@ -51,5 +51,12 @@ copy, each with its own output folder::
    all      pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
    control  pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
-Coverage and the gate-level simulation were not run with the two added
-runs, and no whole sign-off of the final revision was run after the change.
+A whole sign-off run of the final revision followed (``make
+final-signoff``, on run 25's database, 6 cores). It passed 28 checks, the
+frozen check, bench, coverage, mutants and the gate-level simulation of the
+three runs among them, and left two open::
+
+   fail slew/func/TT: 62.039 ps (at most 60), g_buffer[2].u_op_buffer/g_entry[2].pair[73]$_DFF_P_/CLK; 1 of 3694 pins over
+   SIGNOFF OPEN l1i_partition-final (not signed off): 28 passed; open: clocks, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup is +6.8 ps and hold +2.0 ps, as in run 22.

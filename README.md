@@ -32,10 +32,11 @@ section 12), reviewed (review table, P1 to P3), model-checked, and written as
 patches in `eco/` with its bench (`+test=prefetch`, 18 cases, passing on the
 patched copy). Its partition, built by `make final-partition` and judged by
 `make final-signoff` (run 22), keeps the base's pins, pin order and outline
-and meets setup (+6.8 ps) and hold (+2.0 ps). It fails on one clock pin's
-slew (62.0 ps against 60 ps at TT after an SLVT swap of its leaf, run 25).
-Its mutants, 83.3% in run 22, reach 100% with two more bench runs (run 27,
-mutant check alone). The top's ECO has not been started.
+and meets setup (+6.8 ps) and hold (+2.0 ps). Its latest whole sign-off run
+(after run 27) is SIGNOFF OPEN on one clock pin's slew alone, 62.0 ps against
+60 ps at TT after an SLVT swap of its leaf (run 25), and on its record row.
+Its mutants, 83.3% in run 22, reach 100% with two more bench runs (run 27).
+The top's ECO has not been started.
 
 ## Targets and results
 
@@ -91,12 +92,11 @@ the top's timing and slew on the routed wires, static IR drop, one long
 clock leaf and nine slow clock pins, and its record row (runs 24 and 26);
 flat timing (setup -268.1 ps, hold -44.5 ps) and the targets check
 (partition clock pin spread 20.3 ps, `clk_ctl` 50.3 ps early at FF) on run
-24; the final revision's clock-pin slew (run 25) and a whole sign-off run of
-it after its bench change (run 27), its top ECO on the routed base top, and
-the hand-off views of both revisions; the top's own logic, 81% over its
-planned cell count; the partition level's nine surviving mutants, not
-examined (run 06); `make signoff` and `make handoff`, written but never run
-whole from a clean checkout.
+24; the final revision's clock-pin slew (runs 25 and 27) and record row, its
+top ECO on the routed base top, and the hand-off views of both revisions;
+the top's own logic, 81% over its planned cell count; the partition level's
+nine surviving mutants, not examined (run 06); `make signoff` and
+`make handoff`, written but never run whole from a clean checkout.
 
 ## Use
 
