@@ -24,7 +24,10 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
 
     # HB1xp67 adds about 9 ps at FF and 25 at SS, HB2xp67 18 and 50, HB4xp67
     # 50 and 150. The smallest cell that covers the miss is taken while the
-    # setup slack at SS keeps 30 ps after it.
+    # setup slack at SS keeps 30 ps after it. Where the endpoint has no such
+    # slack, the cell goes on the first pin back along the miss's path that
+    # has it, since a short path often shares only its last gates with the
+    # long ones (the class table's reads into the fill bus, run 30).
     # Names first: a path object is void after the next search
     set misses {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
@@ -32,42 +35,65 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
         set endpoint [get_property $path endpoint]
         if {[get_property $endpoint is_port]} continue
         if {[get_property [get_cells -of_objects $endpoint] is_macro]} continue
-        lappend misses [get_full_name $endpoint] [get_property $path slack]
+        set pins {}
+        foreach point [lreverse [get_property $path points]] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+            lappend pins [get_full_name $pin]
+        }
+        lappend misses [get_full_name $endpoint] [get_property $path slack] $pins
     }
 
     set handle [open $cell_list w]
     set chosen 0
-    foreach {name slack} $misses {
-        set endpoint [get_pins $name]
+    set taken {}
+    foreach {name slack pins} $misses {
         set need [expr {$::env(HOLD_ECO_MARGIN) - $slack}]
-        set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow \
-            -to $endpoint] 0] slack]
         set size ""
-        foreach {candidate fast slow} {1 9 25 2 18 50 4 50 150} {
-            if {$setup - $slow < 30} break
-            set size $candidate
-            if {$fast >= $need} break
+        foreach pin $pins {
+            if {$pin in $taken} {
+                set size shared
+                break
+            }
+            set setup [get_property [get_pins $pin] slack_max]
+            foreach {candidate fast slow} {1 9 25 2 18 50 4 50 150} {
+                if {$setup - $slow < 30} break
+                set size $candidate
+                if {$fast >= $need} break
+            }
+            if {$size ne ""} break
         }
+        if {$size eq "shared"} continue
         if {$size eq ""} {
-            utl::warn FLW 983 "$name: hold [format %.1f $slack] ps, no setup slack for a delay cell"
+            utl::warn FLW 983 "$name: hold [format %.1f $slack] ps, no setup slack for a delay cell on its path"
             continue
         }
-        puts $handle [list cell $name HB${size}xp67_ASAP7_75t_L]
+        lappend taken $pin
+        puts $handle [list cell $pin HB${size}xp67_ASAP7_75t_L]
         incr chosen
     }
 
-    # SLVT twins on the setup misses' paths
+    # SLVT twins on the setup misses' paths, weak buffers sized up
     set twins {}
+    set sizes {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max 0] {
         foreach point [get_property $path points] {
             set cell [get_cells -of_objects [get_property $point pin]]
             if {[get_property $cell is_macro]} continue
             set master [get_property $cell ref_name]
+            if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} $master]} {
+                dict set sizes [get_full_name $cell] BUFx6f_ASAP7_75t_SL
+                continue
+            }
             if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
             if {[get_lib_cells -quiet */$twin] eq ""} continue
             dict set twins [get_full_name $cell] $twin
         }
+    }
+    dict for {name master} $sizes {
+        puts $handle [list size $name $master]
     }
     dict for {name twin} $twins {
         puts $handle [list swap $name $twin]
@@ -84,8 +110,72 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
             incr chains
         }
     }
+
+    # Clock branch buffers off the middle of their loads
+    # The tree builder left some branch buffers of the register tree to one
+    # side of the leaves they drive (clkbuf_5_17_0_clk_regs stood 36 um west
+    # of its first leaf and drove leaves 141 um away), and their registers
+    # read up to 60 ps after the tree's mean at FF (run 30). Each such buffer
+    # that drives leaves moves to the centre of its loads.
+    set limit [ord::microns_to_dbu $::env(CLOCK_RECENTRE_UM)]
+    set moves 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![regexp {^clkbuf_([0-9]+)_} [$buffer getName] -> level] || $level < 4} continue
+        set loads 0
+        set sum_x 0
+        set sum_y 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            if {[string match clkload* [[$term getInst] getName]]} continue
+            if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+                set loads 0
+                break
+            }
+            set box [$term getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        if {$loads == 0} continue
+        set box [$driver getBBox]
+        set x [expr {$sum_x / $loads}]
+        set y [expr {$sum_y / $loads}]
+        if {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2) <= $limit} continue
+        set outline [$buffer getBBox]
+        puts $handle [list place [$buffer getName] [expr {$x - [$outline getDX] / 2}] [expr {$y - [$outline getDY] / 2}]]
+        incr moves
+    }
+
+    # Nets with the last route's markers
+    set reroutes {}
+    foreach report [list $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt] {
+        if {![file exists $report]} continue
+        set marker_handle [open $report]
+        foreach line [split [read $marker_handle] "\n"] {
+            if {![string match *srcs:* $line]} continue
+            foreach source [lrange [split [string trim $line]] 1 end] {
+                if {[string match net:* $source]} {
+                    set net_name [string range $source 4 end]
+                    if {$net_name ni {VDD VSS} && $net_name ni $reroutes} {
+                        lappend reroutes $net_name
+                    }
+                }
+            }
+        }
+        close $marker_handle
+        break
+    }
+    foreach net_name $reroutes {
+        puts $handle [list reroute $net_name]
+    }
+
     close $handle
-    utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins and $chains repeater chains chosen"
+    utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins, [dict size $sizes] buffers sized up,\
+        $chains repeater chains, $moves clock buffers moved and [llength $reroutes] nets with markers chosen"
     exit
 }
 
@@ -111,6 +201,7 @@ source $::env(TOP_HOOKS_DIR)/repeaters.tcl
 set handle [open $cell_list]
 set added 0
 set swapped 0
+set moved 0
 set changed {}
 foreach line [split [read $handle] "\n"] {
     if {$line eq ""} continue
@@ -127,6 +218,29 @@ foreach line [split [read $handle] "\n"] {
             lassign $line kind name twin
             [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
             incr swapped
+        }
+        size {
+            lassign $line kind name master
+            set inst [sta::sta_to_db_inst [get_cells $name]]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setPlacementStatus PLACED
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                    lappend changed [$term getNet]
+                }
+            }
+            incr swapped
+        }
+        place {
+            lassign $line kind name x y
+            set inst [$block findInst $name]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+            lappend changed [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+            incr moved
+        }
+        reroute {
+            lappend changed [$block findNet [lindex $line 1]]
         }
         chain {
             lassign $line kind driver load
@@ -162,5 +276,6 @@ set_global_routing_layer_adjustment M3 $::env(GRT_M3_ADJUST)
 global_route -congestion_iterations 30 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-utl::info FLW 985 "$added cells added and $swapped swapped to SLVT, $fillers fillers replaced"
+utl::info FLW 985 "$added cells added, $swapped swapped or sized, $moved clock buffers moved,\
+    $fillers fillers replaced"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
