@@ -130,13 +130,15 @@ partition-early: $(PARTITION_EARLY_ODB)
 	  --out build/signoff/l1i_partition.early
 
 # Abstract views for the top: one corner a session, from constraints without
-# drivers, since the top's own buffers drive these pins.
+# drivers, since the top's own buffers drive these pins. Their inputs are held
+# to INPUT_SLEW_LIMIT_PS (ps) at the top.
 PARTITION_ABSTRACT_SOURCE ?= 6_final
+INPUT_SLEW_LIMIT_PS       ?= 150
 
 .PHONY: partition-abstract
 partition-abstract: $(PARTITION_DIR)/$(PARTITION_ABSTRACT_SOURCE).odb
 	for corner in slow fast typical; do \
-	  NO_DRIVING_CELL=1 ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) \
+	  NO_DRIVING_CELL=1 ABSTRACT_SOURCE=$(PARTITION_ABSTRACT_SOURCE) INPUT_SLEW_LIMIT_PS=$(INPUT_SLEW_LIMIT_PS) \
 	    $(PARTITION_ORFS) run CORNERS=$$corner \
 	    RUN_SCRIPT=flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    || exit 1; \

@@ -40,5 +40,26 @@ if {$tree_built} {
 
 # The view carries the partition's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+
+# Input slew limit
+# The model's arcs are scalars, so the top cannot see a slow edge at a pin
+# slowing the partition's input hold cells. In flat timing one such cell
+# took 290 ps behind a 601 ps edge on u_cluster0/fill_data[142], where the
+# view had counted an ideal edge (run 30). Every input carries a limit, which
+# the top's repair and sign-off then hold it to.
+set handle [open $view]
+set text [read $handle]
+close $handle
+set limited [regsub -all {(\n( *)direction : input;)} $text \
+  "\\1\n\\2max_transition : $::env(INPUT_SLEW_LIMIT_PS);" text]
+if {$limited == 0} {
+  utl::error FLW 915 "No input pin found in $view"
+}
+set handle [open $view w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 916 "$limited inputs of $view limited to $::env(INPUT_SLEW_LIMIT_PS) ps"
+
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
