@@ -122,6 +122,7 @@ export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL         = $(PROJECT_ROOT)/flow/scripts/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/pdn_straps.tcl
 
 # Flops become scan flops before the grid is built
 export SCAN_ENABLE_PORT   = scan_en

@@ -20,12 +20,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 straps serve the top's own cells in the channels, the
 # north strip and the east column, and stop at the partitions, which block
 # M1 to M6. The M7 straps run over the whole die and are the block's supply
-# pins, where the chip grid's via stacks land.
+# pins, where the chip grid's via stacks land. Over each partition
+# pdn_straps.tcl replaces them by a cluster around its pin midpoint.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 at 2.7 um: at 5.4 um two clock buffers between straps in the first row
+# above the partitions dropped 8.6 mV on their rail (run 30)
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.350
 

@@ -43,7 +43,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/synth.sha,\
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,\
   $(TOP_STAMPS)/synth.sha $(TOP_PARTITION_VIEWS) $(TOP_HOOKS)/pins.tcl \
-  $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/pdn.tcl flow/scripts/scan_replace.tcl \
+  $(TOP_HOOKS)/floorplan.tcl $(TOP_HOOKS)/pdn.tcl $(TOP_HOOKS)/pdn_straps.tcl flow/scripts/scan_replace.tcl \
   flow/scripts/tapcell.tcl,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,\

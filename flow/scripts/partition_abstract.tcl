@@ -46,7 +46,7 @@ write_timing_model -scene $corner $view
 # Input slew limit
 # The model's arcs are scalars, so the top cannot see a slow edge at a pin
 # slowing the partition's input hold cells. In flat timing one such cell
-# took 290 ps behind a 601 ps edge on u_cluster0/fill_data[142], where the
+# took 290 ps behind a 575 ps edge on u_cluster0/fill_data[142], where the
 # view had counted an ideal edge (run 30). Every input carries a limit, which
 # the top's repair and sign-off then hold it to.
 set handle [open $view]
