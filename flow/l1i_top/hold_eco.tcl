@@ -151,17 +151,40 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     }
 
     # Nets with the last route's markers
+    # A marker against a supply shape came back at the same place after the
+    # net was routed again (run 34: an OA22x2 pin under a VSS via stack), so
+    # the cells of that net near the marker are moved as well.
     set reroutes {}
+    set nudges {}
     foreach report [list $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt] {
         if {![file exists $report]} continue
         set marker_handle [open $report]
+        set signal ""
+        set supply 0
         foreach line [split [read $marker_handle] "\n"] {
-            if {![string match *srcs:* $line]} continue
-            foreach source [lrange [split [string trim $line]] 1 end] {
-                if {[string match net:* $source]} {
+            if {[string match *srcs:* $line]} {
+                set signal ""
+                set supply 0
+                foreach source [lrange [split [string trim $line]] 1 end] {
+                    if {![string match net:* $source]} continue
                     set net_name [string range $source 4 end]
-                    if {$net_name ni {VDD VSS} && $net_name ni $reroutes} {
-                        lappend reroutes $net_name
+                    if {$net_name in {VDD VSS}} {
+                        set supply 1
+                    } else {
+                        set signal $net_name
+                        if {$net_name ni $reroutes} {
+                            lappend reroutes $net_name
+                        }
+                    }
+                }
+            } elseif {$supply && $signal ne "" && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line -> x y]} {
+                set x [ord::microns_to_dbu $x]
+                set y [ord::microns_to_dbu $y]
+                foreach term [[$block findNet $signal] getITerms] {
+                    set box [$term getBBox]
+                    set inst [[$term getInst] getName]
+                    if {abs([$box xMin] - $x) < 1000 && abs([$box yMin] - $y) < 1000 && $inst ni $nudges} {
+                        lappend nudges $inst
                     }
                 }
             }
@@ -172,10 +195,14 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     foreach net_name $reroutes {
         puts $handle [list reroute $net_name]
     }
+    foreach inst_name $nudges {
+        puts $handle [list nudge $inst_name]
+    }
 
     close $handle
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins, [dict size $sizes] buffers sized up,\
-        $chains repeater chains, $moves clock buffers moved and [llength $reroutes] nets with markers chosen"
+        $chains repeater chains, $moves clock buffers moved, [llength $reroutes] nets with markers and\
+        [llength $nudges] cells beside supply markers chosen"
     exit
 }
 
@@ -241,6 +268,18 @@ foreach line [split [read $handle] "\n"] {
         }
         reroute {
             lappend changed [$block findNet [lindex $line 1]]
+        }
+        nudge {
+            # four placement sites to the east, legalised below
+            set inst [$block findInst [lindex $line 1]]
+            lassign [$inst getLocation] x y
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$x + 4 * [[[$inst getMaster] getSite] getWidth]}] $y
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                    lappend changed [$term getNet]
+                }
+            }
         }
         chain {
             lassign $line kind driver load
