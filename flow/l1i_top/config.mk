@@ -205,7 +205,6 @@ export TRUNK_GCELL           = 0.57
 export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
 export HOLD_ECO_MARGIN       = 5
-export CLOCK_RECENTRE_UM     = 30
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 
 # The stock repair at global route is replaced by post_grt.tcl. The trunk's

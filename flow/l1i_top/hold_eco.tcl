@@ -111,45 +111,6 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
         }
     }
 
-    # Clock branch buffers off the middle of their loads
-    # The tree builder left some branch buffers of the register tree to one
-    # side of the leaves they drive (clkbuf_5_17_0_clk_regs stood 36 um west
-    # of its first leaf and drove leaves 141 um away), and their registers
-    # read up to 60 ps after the tree's mean at FF (run 30). Each such buffer
-    # that drives leaves moves to the centre of its loads.
-    set limit [ord::microns_to_dbu $::env(CLOCK_RECENTRE_UM)]
-    set moves 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set buffer [$driver getInst]
-        if {![regexp {^clkbuf_([0-9]+)_} [$buffer getName] -> level] || $level < 4} continue
-        set loads 0
-        set sum_x 0
-        set sum_y 0
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            if {[string match clkload* [[$term getInst] getName]]} continue
-            if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
-                set loads 0
-                break
-            }
-            set box [$term getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-            incr loads
-        }
-        if {$loads == 0} continue
-        set box [$driver getBBox]
-        set x [expr {$sum_x / $loads}]
-        set y [expr {$sum_y / $loads}]
-        if {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2) <= $limit} continue
-        set outline [$buffer getBBox]
-        puts $handle [list place [$buffer getName] [expr {$x - [$outline getDX] / 2}] [expr {$y - [$outline getDY] / 2}]]
-        incr moves
-    }
-
     # Nets with the last route's markers
     # A marker against a supply shape came back at the same place after the
     # net was routed again (run 34: an OA22x2 pin under a VSS via stack), so
@@ -201,7 +162,7 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
 
     close $handle
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins, [dict size $sizes] buffers sized up,\
-        $chains repeater chains, $moves clock buffers moved, [llength $reroutes] nets with markers and\
+        $chains repeater chains, [llength $reroutes] nets with markers and\
         [llength $nudges] cells beside supply markers chosen"
     exit
 }
@@ -228,7 +189,6 @@ source $::env(TOP_HOOKS_DIR)/repeaters.tcl
 set handle [open $cell_list]
 set added 0
 set swapped 0
-set moved 0
 set changed {}
 foreach line [split [read $handle] "\n"] {
     if {$line eq ""} continue
@@ -257,14 +217,6 @@ foreach line [split [read $handle] "\n"] {
                 }
             }
             incr swapped
-        }
-        place {
-            lassign $line kind name x y
-            set inst [$block findInst $name]
-            $inst setPlacementStatus PLACED
-            $inst setLocation $x $y
-            lappend changed [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
-            incr moved
         }
         reroute {
             lappend changed [$block findNet [lindex $line 1]]
@@ -315,6 +267,5 @@ set_global_routing_layer_adjustment M3 $::env(GRT_M3_ADJUST)
 global_route -congestion_iterations 30 -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-utl::info FLW 985 "$added cells added, $swapped swapped or sized, $moved clock buffers moved,\
-    $fillers fillers replaced"
+utl::info FLW 985 "$added cells added, $swapped swapped or sized, $fillers fillers replaced"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
