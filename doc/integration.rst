@@ -114,6 +114,11 @@ Note the following points about the views:
 
 * The partition's Liberty views are written without a driving cell on their
   inputs, because the top's port buffers drive those pins.
+* The views' timing arcs are scalars, so they do not show how a slow edge at
+  a partition input slows the partition's input hold cells. Every input pin
+  of the views therefore carries ``max_transition : 150`` (ps), which the
+  top's repair and sign-off then meet. Views written before this limit let
+  the top drive some fill-bus inputs at up to 853 ps (run 30).
 * The SDC files source the sign-off tool's SDC library (``sdc.tcl``), whose
   ``at_mean_arrival`` names the register clock pin nearest the mean clock
   arrival as the reference pin of every port delay. A chip flow without that
@@ -789,19 +794,22 @@ listed below (run 21).
 ------------
 
 The top has rails and M5 and M6 straps like the partition's in the channels,
-the strip and the east column, and M7 straps over the whole die that join the
-partitions' M6 pins through V6 vias (cut pitch 0.34 x 0.08 um). The M7
-straps are 0.544 um wide at a 5.4 um pitch a net, and they are the top's
-supply pins (167 VDD and 166 VSS shapes in run 13). In the committed flow
-the filter banks connect through M5 straps of their own, at a 2.7 um pitch,
-to the top's M6 straps.
+the strip and the east column, with the M5 straps at a 2.7 um pitch a net,
+and M7 straps over the whole die that join the partitions' M6 pins through
+V6 vias (cut pitch 0.34 x 0.08 um). The M7 straps are 0.544 um wide at a
+5.4 um pitch a net, and they are the top's supply pins. Over each partition
+the M7 straps of that pitch are cut, and six VDD and six VSS straps of the
+same width alternate on a 0.64 um pitch around the partition's pin midpoint
+(its origin + 48.6 um), so that the nearest strap of each net lies 0.32 um
+from it. The filter banks connect through M5 straps of their own, at a
+2.7 um pitch, to the top's M6 straps.
 
-The chip grid is represented by feed points on the M7 straps. They lie on
-every fourth M7 strap of each net, 21.6 um apart, at a 21.6 um pitch along the
-strap, which stands for an M8 and M9 mesh of that pitch above the block. The
-top's sign-off uses 376 VDD and 378 VSS feed points as ideal supplies. The
-chip grid must land via stacks on the M7 straps at least this densely for the
-figures of section 7.3 to hold.
+The chip grid is represented by feed points on the M7 straps. It is taken
+as an M8 mesh with lines 21.6 um apart that drops a via stack on every M7
+strap of its own net that it crosses, at rows y = 11.871 + 21.6 k um. The
+top's sign-off uses 1753 VDD and 1739 VSS feed points as ideal supplies. The
+chip grid must land via stacks on every M7 strap at least this densely for
+the figures of section 7.3 to hold.
 
 7.3 IR drop
 -----------

@@ -32,11 +32,12 @@ export TOP_SDC_FILE := $(SDC_FILE)
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-PARTITION_DIR      ?= $(PROJECT_ROOT)/build/l1i_partition
-PARTITION_LEF      ?= $(PARTITION_DIR)/l1i_partition.lef
-PARTITION_GDS      ?= $(PARTITION_DIR)/6_final.gds
-PARTITION_SLOW_LIB ?= $(PARTITION_DIR)/l1i_partition_slow.lib
-PARTITION_FAST_LIB ?= $(PARTITION_DIR)/l1i_partition_fast.lib
+PARTITION_DIR         ?= $(PROJECT_ROOT)/build/l1i_partition
+PARTITION_LEF         ?= $(PARTITION_DIR)/l1i_partition.lef
+PARTITION_GDS         ?= $(PARTITION_DIR)/6_final.gds
+PARTITION_SLOW_LIB    ?= $(PARTITION_DIR)/l1i_partition_slow.lib
+PARTITION_FAST_LIB    ?= $(PARTITION_DIR)/l1i_partition_fast.lib
+PARTITION_TYPICAL_LIB ?= $(PARTITION_DIR)/l1i_partition_typical.lib
 
 FILTER_BANK_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 FILTER_BANK_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
@@ -62,10 +63,12 @@ export GDS_ALLOW_EMPTY  = fakeram.*
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FILTER_BANK_LIB) $(wildcard $(PARTITION_SLOW_LIB))
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FILTER_BANK_LIB) $(wildcard $(PARTITION_FAST_LIB))
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(FILTER_BANK_LIB) $(wildcard $(PARTITION_SLOW_LIB))
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(FILTER_BANK_LIB) $(wildcard $(PARTITION_FAST_LIB))
+# typical only for the hand-off view of that corner (top-abstract)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(FILTER_BANK_LIB) $(wildcard $(PARTITION_TYPICAL_LIB))
 
 # ----------------------------------------------------------------------------
 # Synthesis
