@@ -47,6 +47,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 30   l1i_top        7204c4e       GDS, four checks   -64.4      -1,903      -42.7     0         (3)    .
 30   l1i_top        7204c4e       routed ECO         -15.6      -253        -45.8     0         (1)    .
 32   l1i_top        final, eco/   GDS, four checks   -87.7      -2,669      -32.5     0         (13)   .
+34   l1i_top        7204c4e       second ECO round   -62.0      -217        -61.0     0         (1)    .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -82,7 +83,11 @@ alone; its routed picture is ``l1i_top_routed.png``, and its DRC column gives
 only the router check's markers. Run 31 tried four grids for the top's static
 drop on copies of run 24, and has no row. Run 32 is the final revision's top,
 judged by the frozen, slack, clocks and electrical checks alone; its DRC
-column gives the router's own markers.
+column gives the router's own markers. Run 33 tried M7 strap clusters over
+the partitions on copies of run 30 for the static drop, and has no row. Run
+34 gave run 30's routed database a second ECO round that also moved clock
+buffers, judged by the slack, clocks, electrical and routing checks alone;
+its timing is worse than run 30's and it was not carried further.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

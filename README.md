@@ -17,21 +17,36 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The top of the committed flow (run 30, flow and RTL of commit 8d3c0bb, on
-run 21's partition) repairs slew, setup and register hold on the global
+The best judged top so far is run 30 (flow and RTL of commit 8d3c0bb, on
+run 21's partition). It repairs slew, setup and register hold on the global
 route's parasitics, splits long clock leaves, and ends with a routed ECO
 stage that adds delay cells, swaps setup paths to SLVT and chains repeaters
 on the extracted wires. Judged by sign-off's slack, clocks, electrical and
 routing checks alone, it passes clocks (port skew 30.4 ps, clock-pin slew
 56.7 ps) and misses setup by 15.6 ps on 38 endpoints, hold by 45.8 ps on 40
-endpoints whose setup slack leaves no room for a delay cell, the slew limit
-on 10 pins, and the router's check by one M3 spacing marker. Its static IR
-drop (3.97% in run 24's whole run, against 1.0%) lies three quarters in the
-partitions' own M6 pin straps; the one grid that met the limit on copies of
-run 24 needs M7 plates wider than the technology LEF's width table and was
-not built (run 31). LVS, equivalence, structure, placement and grid pass
-on run 30 too; DRC and the other checks were last run whole on run 24,
-where they passed. Every open item stands in `signoff/pending` with
+endpoints, the slew limit on 10 pins, and the router's check by one M3
+spacing marker. LVS, equivalence, structure, placement and grid pass on run
+30 too. DRC and the other checks were last run whole on run 24, where they
+passed, and its static drop failed there (3.97% against 1.0%).
+
+Three changes since run 30 are built into run 36, the committed flow from
+the floorplan on run 21's partition, which was routed but had not finished
+its ECO rounds at the commit that this README describes:
+
+* The top grid puts six M7 straps of each net around every partition's pin
+  midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
+  feed model of a via stack on every M7 strap below a 21.6 um M8 mesh, the
+  drop check passed at 0.745% on VDD and 0.756% on VSS (run 33).
+* The partition's Liberty views hold every input to a 150 ps slew, since
+  their scalar arcs hid how a slow edge slows the partition's input hold
+  cells (flat timing on run 30: -143.7 ps behind a 575 ps edge).
+* The routed ECO stage runs twice, puts each delay cell on the first pin of
+  the hold path with setup room, sizes weak buffers on setup paths, and
+  routes marker nets again or moves the cell beside a supply marker.
+
+A second ECO round on run 30 that also moved clock buffers to their loads'
+centre (run 34) made timing worse (setup -62.0 ps, hold -61.0 ps), so that
+move was taken out again. Every open item stands in `signoff/pending` with
 its figure.
 
 The final RTL drop, a next-line prefetcher, is specified (specification
@@ -43,7 +58,10 @@ own sign-off configuration holding it to the base's pins, pin order and
 outline. Routed in run 32 and judged by four checks alone, it keeps the
 base's pins, pin order and outline (frozen passes) and passes clocks, and
 misses setup by 87.7 ps, hold by 32.5 ps and the slew limit on 19 pins, with
-13 router markers; the base's routed ECO was not run on it.
+13 router markers. The base's routed ECO was started on it, and the system
+stopped that run for want of memory while another top's router ran; it was
+not run again. Run 32 predates the new grid and the views' input slew
+limit, so the final top has to be built again on both.
 
 ## Targets and results
 
@@ -68,7 +86,7 @@ the scan shift on run 26's) where so marked. The bench, mutant and coverage figu
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
 | Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC clean on run 24, LVS clean on runs 24 and 30, one router marker on run 30 | runs 21, 24, 30 |
 | SLVT share | at most 25% | partition 0.1%, top 2.0% | runs 21, 30 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 3.97% on VDD, 4.02% on VSS | runs 21, 24 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 3.97% on VDD, 4.02% on VSS as built in run 24; 0.745% and 0.756% on copies of run 30 with the new grid and feed model, drop check alone | runs 21, 24, 33 |
 | Slew, load | library limits | partition passes; top 10 pins over at SS after the routed ECO | runs 21, 30 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -97,20 +115,24 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's setup (-15.6 ps) and hold (-45.8 ps), slew on 10 pins and one
-router marker after the routed ECO of run 30, its static IR drop (run 24,
-studied in run 31), its record row, and a whole sign-off run of run 30's
-layout (its DRC was last clean on run 24); flat timing on run 30 (setup
--143.7 ps where the fill bus enters the partitions' input hold cells at a
-slew their timing view does not show, hold -45.8 ps); the targets check on run 30
-(partition clock pin spread 17.9 ps at SS, their register mean 39.9 ps late
-at SS, `clk_ctl` 56.5 ps early at FF, limits 15, 30 and 30 ps); the
-repeater procedure as corrected after run 30, not yet run; the final top's
-timing, slew, routing and whole sign-off (run 32), and the hand-off views of
-both revisions; the
-top's own logic, 81% over its planned cell count; the partition level's nine
-surviving mutants, not examined (run 06); `make signoff` and `make handoff`,
-written but never run whole from a clean checkout.
+the top's whole sign-off. Run 30, the best judged top, misses setup
+(-15.6 ps), hold (-45.8 ps), slew on 10 pins and the router's check by one
+marker, and its static drop failed in run 24's whole run; run 36, which
+carries the new grid, the views' input slew limit and the two ECO rounds,
+had not been judged at this commit. Flat timing (setup -143.7 ps and hold
+-45.8 ps on run 30) and the targets check (partition clock pin spread
+17.9 ps at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps
+early at FF, limits 15, 30 and 30 ps, on run 30) are open, and the top's
+record row. The final top must be built again on the new grid and on final
+partition views with the input slew limit, then go through the routed ECO
+and a whole sign-off run. The hand-off views of both revisions were not
+gathered: the top's LEF and typical Liberty view were written once on run
+30 to try `top-abstract`. The clock buffers that the tree builder leaves to
+one side of their leaves (up to 60 ps late at FF under
+`clkbuf_5_17_0_clk_regs`) need a fix before repair. The top's own logic is
+81% over its planned cell count. The partition level's nine surviving
+mutants were not examined (run 06). `make signoff` and `make handoff` are
+written but were never run whole from a clean checkout.
 
 ## Use
 
