@@ -246,6 +246,38 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 detailed_placement
+
+# Cells beside the moved, added or resized ones
+# A pin beside such a cell can lose the access point that its old wire used,
+# and the router then stops (DRT-1231 at the SE pin of
+# u_predecode.g_class[29].entry_class[1], run 36). The nets of the cells that
+# share a row with a changed cell within 0.5 um are routed again too.
+set margin [ord::microns_to_dbu 0.5]
+set rows [dict create]
+set touched {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend touched $inst
+    }
+}
+set neighbours 0
+foreach inst $touched {
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$other eq $inst || $x1 < [$box xMin] - $margin || $x0 > [$box xMax] + $margin} continue
+        foreach term [$other getITerms] {
+            if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                lappend changed [$term getNet]
+            }
+        }
+        incr neighbours
+    }
+}
+utl::info FLW 987 "[llength $touched] cells changed, nets of $neighbours neighbours routed again"
+
 foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
