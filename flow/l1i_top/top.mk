@@ -93,10 +93,6 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	    RUN_LOG_NAME_STEM=5_6_route_eco
 	HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_8_route_eco
-	HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_9_route_eco_apply
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
