@@ -1,0 +1,47 @@
+==================================================
+Run 36: top on the new grid and limited views
+==================================================
+
+Run 36 is the committed top flow from the floorplan, on run 21's partition
+and on its views as the committed ``partition_abstract.tcl`` now writes
+them, with every input limited to a 150 ps slew. Synthesis was taken from
+run 30's work folder, since neither the RTL nor the synthesis settings had
+changed. It carries the grid of run 33 (strap clusters over the partitions,
+top M5 at 2.7 um) and the routed ECO stage as changed since run 30. The
+stages ran at 8 threads up to the detailed route, 6 threads for the slew ECO
+and the ECO stage's choice, and 14 threads from the ECO stage's apply on.
+The apply stopped once and was run again (see below). The route recipe
+ran the ECO stage twice for a while. Run 36 was stopped after the first
+round, to leave time for a whole sign-off run, and the recipe runs it once,
+as run 36 did.
+
+Stages
+------
+
+The figures of the flow's own reports at each stage are listed below.
+
+=============================  ==============================================================
+Stage                          Result
+=============================  ==============================================================
+global route, before repair    no overflow, 201 slew pins, setup -99.6 ps, hold -54.4 ps
+global route, after repair     683 delay cells, 8 slew pins, setup -39.7 ps, hold -54.4 ps
+detailed route                 4 router markers after 20 passes (91 minutes, 8 threads)
+slew ECO                       26 drivers to SLVT, 10 slew pins, hold -31.7 ps on the routed wires
+first ECO round, choice        215 delay cells, 770 SLVT twins, 238 buffers sized up,
+                               4 nets with markers, 6 cells beside supply markers
+=============================  ==============================================================
+
+The 201 slew pins before repair at global route, against 12 in run 30,
+are the partitions' inputs, which the views now limit to 150 ps. After
+repair 8 remain. The router's four markers lie in the class table's block
+(x 640 to 642 um, y 188 to 190 um), three of them M3 spacing against VSS
+and VDD shapes.
+
+The first ECO round's router stopped in its third pass::
+
+    [ERROR DRT-1231] Pin u_predecode.g_class\[29\].entry_class\[1\]$_DFF_P_/SE does not have access point
+
+The pin belongs to a net that the round had not changed, beside a cell that
+it had. The stage now also routes again the nets of every cell that shares
+a row with a changed cell within 0.5 um (459 changed cells and 579
+neighbours in the rerun), and the round was run again from its choice.

@@ -40,9 +40,10 @@ its ECO rounds at the commit that this README describes:
 * The partition's Liberty views hold every input to a 150 ps slew, since
   their scalar arcs hid how a slow edge slows the partition's input hold
   cells (flat timing on run 30: -143.7 ps behind a 575 ps edge).
-* The routed ECO stage runs twice, puts each delay cell on the first pin of
-  the hold path with setup room, sizes weak buffers on setup paths, and
-  routes marker nets again or moves the cell beside a supply marker.
+* The routed ECO stage puts each delay cell on the first pin of the hold
+  path with setup room, sizes weak buffers on setup paths, routes marker
+  nets again or moves the cell beside a supply marker, and routes again the
+  nets of every cell beside a changed one.
 
 A second ECO round on run 30 that also moved clock buffers to their loads'
 centre (run 34) made timing worse (setup -62.0 ps, hold -61.0 ps), so that
@@ -118,7 +119,7 @@ Open:
 the top's whole sign-off. Run 30, the best judged top, misses setup
 (-15.6 ps), hold (-45.8 ps), slew on 10 pins and the router's check by one
 marker, and its static drop failed in run 24's whole run; run 36, which
-carries the new grid, the views' input slew limit and the two ECO rounds,
+carries the new grid, the views' input slew limit and the new ECO stage,
 had not been judged at this commit. Flat timing (setup -143.7 ps and hold
 -45.8 ps on run 30) and the targets check (partition clock pin spread
 17.9 ps at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps
