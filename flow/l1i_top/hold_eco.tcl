@@ -284,6 +284,19 @@ foreach inst $placed {
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Pins that an earlier try of this round left without access point
+# The router can stop with DRT-1231 at a pin of an untouched net once the
+# wires around it have changed (run 36). Its net is routed again here.
+set no_access_file $::env(RESULTS_DIR)/5_6_no_access.txt
+if {[file exists $no_access_file]} {
+    set no_access_handle [open $no_access_file]
+    foreach pin_name [split [string trim [read $no_access_handle]] "\n"] {
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        lappend changed [[$inst findITerm [file tail $pin_name]] getNet]
+    }
+    close $no_access_handle
+}
+
 # The split nets lose their wires and are routed again with the new ones
 foreach net $changed {
     set wire [$net getWire]
@@ -297,7 +310,19 @@ set_global_routing_layer_adjustment M2-M7 $::env(GRT_LAYER_ADJUST)
 set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUST)
 set_global_routing_layer_adjustment M3 $::env(GRT_M3_ADJUST)
 global_route -congestion_iterations 30 -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+    set log_handle [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log_handle]]
+    close $log_handle
+    set no_access_handle [open $no_access_file a]
+    foreach {match pin_name} $pins {
+        puts $no_access_handle $pin_name
+    }
+    close $no_access_handle
+    utl::error FLW 988 "Router stopped ($message), [expr {[llength $pins] / 2}] pins without access\
+        point added to $no_access_file: run the stage again"
+}
+file delete $no_access_file
 utl::info FLW 985 "$added cells added, $swapped swapped or sized, $fillers fillers replaced"
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
