@@ -41,7 +41,13 @@ The first ECO round's router stopped in its third pass::
 
     [ERROR DRT-1231] Pin u_predecode.g_class\[29\].entry_class\[1\]$_DFF_P_/SE does not have access point
 
-The pin belongs to a net that the round had not changed, beside a cell that
-it had. The stage now also routes again the nets of every cell that shares
-a row with a changed cell within 0.5 um (459 changed cells and 579
-neighbours in the rerun), and the round was run again from its choice.
+The pin belongs to a net that the round had not changed. The stage then
+also routed again the nets of every cell that shares a row with a changed
+cell within 0.5 um (459 changed cells and 579 neighbours), and the apply
+stopped at the same pin in its second pass. No cell within 2 um of that
+flop had changed, so the pin had lost its access only to the wires around
+it, as seen before on other blocks. Its net (``net19284``, a branch of the
+scan enable) was added by hand to the round's choice file as a net to route
+again, and the apply was run a third time. The stage now does this itself:
+a stop at a pin without access point records the pin, and the next try
+routes its net again.
