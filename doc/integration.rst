@@ -31,8 +31,9 @@ figures come from run 13, a top built on an older flow with the partition of
 run 09 inside it. Runs 24 and 30, routed tops of the committed flow with run
 21's partition, give the top's state below and its static drop (run 24);
 the other top figures of these notes have not yet been taken from them, and
-the open items of section 12 name their runs. The state of each
-level is given below.
+the open items of section 12 name their runs. Run 36 is the committed flow
+with the top grid of section 7.2 and the partition views' input slew limit
+(section 2.2). The state of each level is given below.
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +48,13 @@ level is given below.
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30
+     - runs 24, 30, 36
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
-       Run 30 (committed flow, four checks): clocks pass (port skew 30.4 ps,
-       clock-pin slew 56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps),
-       slew (10 pins) and one router marker. Record open (section 12).
+       Run 30 (four checks): clocks pass (port skew 30.4 ps, clock-pin slew
+       56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps), slew (10 pins)
+       and one router marker. Run 36 is routed through its ECO stage, and
+       its whole sign-off run had not ended when these notes were written.
+       Record open (section 12).
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -844,21 +847,21 @@ typical corner at which the analysis runs, that is 14 mV inside a partition,
 Both analyses are static, with the supplies ideal at the level's pins (the
 partition's 27 M6 straps of each net) or feed points (the top). The top's
 analysis counts each partition with the 58.4 mW of its own run. Run 13 had
-counted the partitions with no power and read 2.62%, at filter bank 1. With
-feed points at 10.8 um on every second M7 strap, four times as many, the
-top read 2.06% on VDD and 2.07% on VSS (run 24, drop check alone), so the
-top's grid must carry more than its M7 and M6 straps of 0.544 and 0.288 um at
-a 5.4 um pitch do. The feed points stay as section 7.2 gives them.
+counted the partitions with no power and read 2.62%, at filter bank 1. Run
+24 was judged with feed points on every fourth M7 strap of each net only.
+With feed points at 10.8 um on every second M7 strap, four times as many,
+its grid read 2.06% on VDD and 2.07% on VSS (drop check alone), and with one
+on every strap at the 21.6 um rows 1.65% (run 31).
 
 The analysis ties each partition's current to the midpoints of its M6 pin
-straps. Of the worst 27.8 mV, 20.4 mV build up along those straps between
-the nearest fed M7 strap and the midpoint, 5.6 mV on M7 and 1.7 mV in the
-V6 cuts (run 31). M7 plates over each partition that meet at the pin
-midpoint, with bands over the east column, gave 0.70% and 0.71% on copies of
-run 24. They are wider than the M7 width table of the technology LEF and
-have not been built, so the chip grid may have to land on every M7 strap
-(1.65% with run 24's grid) or the partitions' pin straps may have to carry
-more.
+straps. Of run 24's worst 27.8 mV, 20.4 mV built up along those straps
+between the nearest fed M7 strap and the midpoint, 5.6 mV on M7 and 1.7 mV
+in the V6 cuts (run 31). M7 plates that met the limit on copies are wider
+than the kit allows (M7.W.2, 640 nm). The grid of section 7.2 instead packs
+legal straps around each pin midpoint, and with the feed points of section
+7.2 it gave 0.745% on VDD (5.22 mV at ``u_cluster6``) and 0.756% on VSS
+(5.29 mV at filter bank 1) on copies of run 30 (run 33). The same grid under
+the old feed points, which fed every fourth M7 strap, was not analysed.
 
 8 Power
 =======
@@ -1100,10 +1103,11 @@ views of the base revision.
        it.
      - 24, 30
    * - Top IR drop
-     - 3.97% on VDD and 4.02% on VSS against 1.0%, three quarters of it along
-       the partitions' M6 pin straps. M7 plates over the partitions met the
-       limit on copies but are wider than the M7 width table (section 7.3).
-     - 24, 31
+     - 3.97% on VDD and 4.02% on VSS against 1.0% as built in run 24, three
+       quarters of it along the partitions' M6 pin straps. The grid of
+       section 7.2 gave 0.745% and 0.756% on copies of run 30 (section 7.3);
+       run 36 is the first top built with it.
+     - 24, 31, 33
    * - Top slack
      - Setup -15.6 ps at SS on 38 endpoints (filter invalidation queue), hold
        -45.8 ps at FF on 40 endpoints without setup slack for a delay cell
