@@ -51,3 +51,6 @@ scan enable) was added by hand to the round's choice file as a net to route
 again, and the apply was run a third time. The stage now does this itself:
 a stop at a pin without access point records the pin, and the next try
 routes its net again.
+
+The third try of the apply added 215 cells, swapped or sized 1008, and its
+router ended with no marker after 20 passes.
