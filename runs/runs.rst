@@ -79,7 +79,7 @@ routed database; its whole sign-off run passed with ``--record``. Run 29 set
 up the final top's build and took it to the floorplan, and has no row. Run
 30 is the top with repair on the global route and a routed ECO stage, on run
 21's partition, judged by the slack, clocks, electrical and routing checks
-alone; its routed picture is ``l1i_top_routed.png``, and its DRC column gives
+alone, and its DRC column gives
 only the router check's markers. Run 31 tried four grids for the top's static
 drop on copies of run 24, and has no row. Run 32 is the final revision's top,
 judged by the frozen, slack, clocks and electrical checks alone; its DRC
@@ -87,7 +87,9 @@ column gives the router's own markers. Run 33 tried M7 strap clusters over
 the partitions on copies of run 30 for the static drop, and has no row. Run
 34 gave run 30's routed database a second ECO round that also moved clock
 buffers, judged by the slack, clocks, electrical and routing checks alone;
-its timing is worse than run 30's and it was not carried further.
+its timing is worse than run 30's and it was not carried further. Run 36
+is the committed flow with the new grid, the views' input slew limit and
+the changed ECO stage; its routed picture is ``l1i_top_routed.png``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
