@@ -30,9 +30,12 @@ spacing marker. LVS, equivalence, structure, placement and grid pass on run
 passed, and its static drop failed there (3.97% against 1.0%).
 
 Three changes since run 30 are built into run 36, the committed flow from
-the floorplan on run 21's partition. Its router ended the ECO stage with no
-marker, and its whole sign-off run had not ended at the commit that this
-README describes:
+the floorplan on run 21's partition (flow of commit fae407b, RTL of
+7204c4e). Its router ended the ECO stage with no marker. Its whole
+sign-off run had not ended at the commit that this README describes. The
+checks that had ended passed except slack (setup -43.8 ps at SS on 25
+endpoints, hold -19.2 ps at FF on 204) and electrical (95 pins over the
+slew limit at SS, worst 485.5 ps). The changes are these:
 
 * The top grid puts six M7 straps of each net around every partition's pin
   midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
