@@ -30,7 +30,7 @@ spacing marker. LVS, equivalence, structure, placement and grid pass on run
 passed, and its static drop failed there (3.97% against 1.0%).
 
 Three changes since run 30 are built into run 36, the committed flow from
-the floorplan on run 21's partition (flow of commit fae407b, RTL of
+the floorplan on run 21's partition (flow of commit 9bf4562, RTL of
 7204c4e). Its router ended the ECO stage with no marker. Its whole
 sign-off run had not ended at the commit that this README describes. The
 checks that had ended passed except slack (setup -43.8 ps at SS on 25
