@@ -32,10 +32,11 @@ passed, and its static drop failed there (3.97% against 1.0%).
 Three changes since run 30 are built into run 36, the committed flow from
 the floorplan on run 21's partition (flow of commit 9bf4562, RTL of
 7204c4e). Its router ended the ECO stage with no marker. Its whole
-sign-off run had not ended at the commit that this README describes. The
-checks that had ended passed except slack (setup -43.8 ps at SS on 25
-endpoints, hold -19.2 ps at FF on 204) and electrical (95 pins over the
-slew limit at SS, worst 485.5 ps). The changes are these:
+sign-off run had not ended at the commit that this README describes. Every
+check that had ended passed, the static drop (0.75% on VDD, 0.76% on VSS),
+routing, clocks, LVS and the mutants among them, except slack (setup
+-43.8 ps at SS on 25 endpoints, hold -19.2 ps at FF on 204) and electrical
+(95 pins over the slew limit at SS, worst 485.5 ps). The changes are these:
 
 * The top grid puts six M7 straps of each net around every partition's pin
   midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
@@ -72,27 +73,28 @@ limit, so the final top has to be built again on both.
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 30 (flow
-and RTL of commit 8d3c0bb, on run 21's partition) for slack, clocks, slew and
-routing, and from run 24's whole run (flow of commit b496701) for the rest,
+7b72882, RTL of be906c8). The top figures are sign-off's from run 36's whole
+run (flow of commit 9bf4562, RTL of 7204c4e) where they name it, from run
+30 (flow and RTL of commit 8d3c0bb) and from run 24's whole run (flow of
+commit b496701) for the rest,
 or the project's own checks (flat timing and targets on run 30's layout,
 the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -15.6 ps on 38 endpoints; flat -143.7 ps on 447 endpoints (own check) | runs 21, 30 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -45.8 ps on 40 endpoints; flat -45.8 ps (own check) | runs 21, 30 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -43.8 ps on 25 endpoints (run 36; run 30 -15.6 ps on 38); flat -143.7 ps on 447 endpoints on run 30 (own check) | runs 21, 30, 36 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -19.2 ps on 204 endpoints (run 36; run 30 -45.8 ps on 40); flat -45.8 ps on run 30 (own check) | runs 21, 30, 36 |
 | Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 33.8 ps (SS) and 56.5 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 30 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
-| Port skew | 50 ps at port registers | partition passes; top 30.4 ps | runs 21, 30 |
+| Port skew | 50 ps at port registers | partition passes; top passes (run 36; run 30 30.4 ps) | runs 21, 30, 36 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC clean on run 24, LVS clean on runs 24 and 30, one router marker on run 30 | runs 21, 24, 30 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top router check and LVS clean on run 36, DRC clean on run 24 | runs 21, 24, 36 |
 | SLVT share | at most 25% | partition 0.1%, top 2.0% | runs 21, 30 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 3.97% on VDD, 4.02% on VSS as built in run 24; 0.745% and 0.756% on copies of run 30 with the new grid and feed model, drop check alone | runs 21, 24, 33 |
-| Slew, load | library limits | partition passes; top 10 pins over at SS after the routed ECO | runs 21, 30 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (run 36; 3.97% and 4.02% on run 24's grid) | runs 21, 36 |
+| Slew, load | library limits | partition passes; top 95 pins over at SS after the routed ECO (run 36; run 30: 10) | runs 21, 36 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
