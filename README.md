@@ -122,15 +122,15 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's whole sign-off. Run 30, the best judged top, misses setup
-(-15.6 ps), hold (-45.8 ps), slew on 10 pins and the router's check by one
-marker, and its static drop failed in run 24's whole run; run 36, which
-carries the new grid, the views' input slew limit and the new ECO stage,
-had not been judged at this commit. Flat timing (setup -143.7 ps and hold
--45.8 ps on run 30) and the targets check (partition clock pin spread
-17.9 ps at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps
-early at FF, limits 15, 30 and 30 ps, on run 30) are open, and the top's
-record row. The final top must be built again on the new grid and on final
+the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
+95 slew pins in run 36's whole run, its DRC (not ended at this commit) and
+its record row; flat timing and the targets check on run 36 (on run 30:
+setup -143.7 ps and hold -45.8 ps flat, partition clock pin spread 17.9 ps
+at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps early at
+FF, limits 15, 30 and 30 ps). The routed ECO's choice of delay cells reads
+the pin's setup slack from the `slack_max` property, and run 36's worst
+setup path ends in such a cell, so that reading may not be the slow
+corner's. The final top must be built again on the new grid and on final
 partition views with the input slew limit, then go through the routed ECO
 and a whole sign-off run. The hand-off views of both revisions were not
 gathered: the top's LEF and typical Liberty view were written once on run
