@@ -127,10 +127,12 @@ the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
 its record row; flat timing and the targets check on run 36 (on run 30:
 setup -143.7 ps and hold -45.8 ps flat, partition clock pin spread 17.9 ps
 at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps early at
-FF, limits 15, 30 and 30 ps). The routed ECO's choice of delay cells reads
-the pin's setup slack from the `slack_max` property, and run 36's worst
-setup path ends in such a cell, so that reading may not be the slow
-corner's. The final top must be built again on the new grid and on final
+FF, limits 15, 30 and 30 ps). The routed ECO chooses each change on the
+timing before the round, one at a time. Run 36's worst setup path ends in
+one of its delay cells (HB2xp67 at `u_fill_bus.east_ops[159]`), whose pin
+had the slow corner's setup slack for it when chosen, and 95 slew pins
+followed the buffers it sized up, so the round needs a check of its changes
+together. The final top must be built again on the new grid and on final
 partition views with the input slew limit, then go through the routed ECO
 and a whole sign-off run. The hand-off views of both revisions were not
 gathered: the top's LEF and typical Liberty view were written once on run
