@@ -77,22 +77,22 @@ figure. The partition figures are sign-off's, from run 21 (flow of commit
 run (flow of commit 9bf4562, RTL of 7204c4e) where they name it, from run
 30 (flow and RTL of commit 8d3c0bb) and from run 24's whole run (flow of
 commit b496701) for the rest,
-or the project's own checks (flat timing and targets on run 30's layout,
+or the project's own checks (flat timing and targets on run 36's layout,
 the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -43.8 ps on 25 endpoints (run 36; run 30 -15.6 ps on 38); flat -143.7 ps on 447 endpoints on run 30 (own check) | runs 21, 30, 36 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -19.2 ps on 204 endpoints (run 36; run 30 -45.8 ps on 40); flat -45.8 ps on run 30 (own check) | runs 21, 30, 36 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 33.8 ps (SS) and 56.5 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 30 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -43.8 ps on 25 endpoints (run 36; run 30 -15.6 ps on 38); flat -51.3 ps on 256 endpoints (own check, run 36) | runs 21, 30, 36 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -19.2 ps on 204 endpoints (run 36; run 30 -45.8 ps on 40); flat -19.2 ps (own check, run 36) | runs 21, 30, 36 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 18.9 ps (SS, passes) and 50.9 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 36 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
 | Port skew | 50 ps at port registers | partition passes; top passes (run 36; run 30 30.4 ps) | runs 21, 30, 36 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
 | Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top router check and LVS clean on run 36, DRC clean on run 24 | runs 21, 24, 36 |
-| SLVT share | at most 25% | partition 0.1%, top 2.0% | runs 21, 30 |
+| SLVT share | at most 25% | partition 0.1%, top 2.9% | runs 21, 36 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (run 36; 3.97% and 4.02% on run 24's grid) | runs 21, 36 |
 | Slew, load | library limits | partition passes; top 95 pins over at SS after the routed ECO (run 36; run 30: 10) | runs 21, 36 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
@@ -124,10 +124,11 @@ the final drop's specification, review, models, RTL and bench patches.
 Open:
 the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
 95 slew pins in run 36's whole run, its DRC (not ended at this commit) and
-its record row; flat timing and the targets check on run 36 (on run 30:
-setup -143.7 ps and hold -45.8 ps flat, partition clock pin spread 17.9 ps
-at SS, their register mean 39.9 ps late at SS, `clk_ctl` 56.5 ps early at
-FF, limits 15, 30 and 30 ps). The routed ECO chooses each change on the
+its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
+hold -19.2 ps; run 30 had -143.7 ps behind the slow partition inputs) and
+the targets check on run 36 (the partitions' register mean 45.4 to 56.2 ps
+after the top's at SS, `clk_ctl` 50.9 ps early at FF, limit 30 ps; the
+partition clock pins' spread now passes at 10.8 ps). The routed ECO chooses each change on the
 timing before the round, one at a time. Run 36's worst setup path ends in
 one of its delay cells (HB2xp67 at `u_fill_bus.east_ops[159]`), whose pin
 had the slow corner's setup slack for it when chosen, and 95 slew pins
