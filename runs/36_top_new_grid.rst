@@ -54,3 +54,43 @@ routes its net again.
 
 The third try of the apply added 215 cells, swapped or sized 1008, and its
 router ended with no marker after 20 passes.
+
+Results
+-------
+
+A whole sign-off run (``--record``, 14 cores, output folder of its own) was
+made on run 36's GDS and database, with run 21's partition views as
+limited. The checks and figures below are those that had ended when this
+record was written; DRC, levels, goals, faults and record were still
+running. Run 30's column gives its four checks after its routed ECO, and
+run 24's drop.
+
+======================  =======================================  ===============================================
+Check                   Run 30 (24 for the drop)                 Run 36
+======================  =======================================  ===============================================
+ir                      3.97% VDD, 4.02% VSS (run 24)            0.75% VDD (5.22 mV), 0.76% VSS (5.29 mV), pass
+routing                 one M3 marker                            pass
+clocks                  pass                                     pass
+lvs, equiv, structure   pass                                     pass
+setup, SS               -15.6 ps, 38 endpoints                   -43.8 ps, 25 endpoints
+hold, FF                -45.8 ps, 40 endpoints                   -19.2 ps, 204 endpoints
+slew                    10 pins                                  95 pins at SS, worst 485.5 ps
+======================  =======================================  ===============================================
+
+The drop check's lines were these::
+
+    Worstcase IR drop: 5.22e-03 V    Percentage drop  : 0.75 %    (VDD)
+    Worstcase IR drop: 5.29e-03 V    Percentage drop  : 0.76 %    (VSS)
+
+The worst setup path runs from ``u_fill_bus.delay[3][126]`` through the
+pre-decoder's class lookup into ``u_fill_bus.east_ops[159]``, and ends in an
+HB2xp67 that the ECO round put at the endpoint for hold. The round chose
+that cell while the pin had the slow corner's setup slack for it, each
+change on its own, so the round's changes need a check together. The new
+slew misses are mostly gate inputs on nets whose loads the round sized up
+to BUFx6f. The own checks on run 36 give flat timing setup -51.3 ps on 256
+endpoints (-143.7 ps on run 30, behind partition inputs that the views'
+limit now keeps fast), hold -19.2 ps, and the targets pass the partition
+clock pins' spread (10.8 ps at SS, 17.9 ps on run 30) and fail the
+partitions' register mean (+45.4 to +56.2 ps at SS) and ``clk_ctl`` at FF
+(50.9 ps early).
