@@ -52,8 +52,9 @@ with the top grid of section 7.2 and the partition views' input slew limit
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 30 (four checks): clocks pass (port skew 30.4 ps, clock-pin slew
        56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps), slew (10 pins)
-       and one router marker. Run 36 is routed through its ECO stage, and
-       its whole sign-off run had not ended when these notes were written.
+       and one router marker. Run 36's whole run: drop, routing, clocks
+       and LVS pass; open on setup (-43.8 ps), hold (-19.2 ps) and slew
+       (95 pins); its DRC had not ended when these notes were written.
        Record open (section 12).
    * - ``l1i_partition`` final revision
      - run 28
@@ -839,10 +840,10 @@ typical corner at which the analysis runs, that is 14 mV inside a partition,
      - tag bank 1 at (58.9, 35.9) um, run 21, pass
    * - ``l1i_top``
      - 1.0%
-     - 3.97% (27.8 mV)
-     - 4.02% (28.1 mV)
-     - the partitions' supply nodes (worst ``u_cluster3`` and
-       ``u_cluster6``), run 24, fail
+     - 0.75% (5.22 mV)
+     - 0.76% (5.29 mV)
+     - run 36, pass (run 24 on the old grid and feed points: 3.97% and
+       4.02% at the partitions' supply nodes)
 
 Both analyses are static, with the supplies ideal at the level's pins (the
 partition's 27 M6 straps of each net) or feed points (the top). The top's
@@ -1097,40 +1098,37 @@ views of the base revision.
    * - Item
      - State
      - Run
-   * - Top routing, DRC, LVS
-     - Clean on run 24's layout. Run 30 passes LVS and leaves one M3
-       spacing marker in the opcode-class table's block; DRC was not run on
-       it.
-     - 24, 30
+   * - Top DRC
+     - Clean on run 24's layout. Run 36 passes routing and LVS; its DRC
+       had not ended when these notes were written.
+     - 24, 36
    * - Top IR drop
-     - 3.97% on VDD and 4.02% on VSS against 1.0% as built in run 24, three
-       quarters of it along the partitions' M6 pin straps. The grid of
-       section 7.2 gave 0.745% and 0.756% on copies of run 30 (section 7.3);
-       run 36 is the first top built with it.
-     - 24, 31, 33
+     - Closed by the grid of section 7.2: 0.75% and 0.76% on run 36. The
+       figures hold only if the chip grid lands a via stack on every M7
+       strap at the rows of section 7.2.
+     - 33, 36
    * - Top slack
-     - Setup -15.6 ps at SS on 38 endpoints (filter invalidation queue), hold
-       -45.8 ps at FF on 40 endpoints without setup slack for a delay cell
-       (class table into the fill bus, upload table inputs, control reset
-       fan-out), after the routed ECO.
-     - 30
+     - Setup -43.8 ps at SS on 25 endpoints (fill bus delay line through the
+       class lookup into the east ops, ending in a delay cell of the routed
+       ECO), hold -19.2 ps at FF on 204 endpoints.
+     - 36
    * - Top electrical
-     - 10 pins over the slew limit at SS, six of them on the west clusters'
-       constant ``miss_tag[2]`` nets.
-     - 30
+     - 95 pins over the slew limit at SS, worst 485.5 ps, mostly on nets
+       whose loads the routed ECO sized up.
+     - 36
    * - Top levels and record
      - The top has no recorded sign-off row and no whole run on run 30.
      - 24, 30
    * - Flat timing
-     - FAIL on run 30: setup -143.7 ps on 447 endpoints, where the fill bus
-       enters the partitions' input hold cells at a slew (148 ps) that the
-       partition's timing view does not show; hold -45.8 ps.
-     - 30
+     - FAIL on run 36: setup -51.3 ps on 256 endpoints, hold -19.2 ps (run
+       30: -143.7 ps behind slow partition inputs, which the views' input
+       slew limit removed).
+     - 30, 36
    * - Clock balance
-     - Partition pin spread 20.3 ps at SS and 16.7 ps at FF (limit 15 ps),
-       ``clk_ctl`` 50.3 ps early at FF (limit 30 ps), on run 24. Not run on
-       run 30.
-     - 24
+     - On run 36 the partition clock pins' spread passes (10.8 ps at SS);
+       the partitions' registers are 45.4 to 56.2 ps after the top's at SS
+       and ``clk_ctl`` 50.9 ps early at FF (limits 30 ps).
+     - 36
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added
