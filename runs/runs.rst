@@ -48,7 +48,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 30   l1i_top        7204c4e       routed ECO         -15.6      -253        -45.8     0         (1)    .
 32   l1i_top        final, eco/   GDS, four checks   -87.7      -2,669      -32.5     0         (13)   .
 34   l1i_top        7204c4e       second ECO round   -62.0      -217        -61.0     0         (1)    .
-36   l1i_top        7204c4e       GDS, whole run     -43.8      -263        -19.2     0         (0)    .
+36   l1i_top        7204c4e       GDS, whole run     -43.8      -263        -19.2     0         0 (0)  6,655 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -90,9 +90,8 @@ the partitions on copies of run 30 for the static drop, and has no row. Run
 buffers, judged by the slack, clocks, electrical and routing checks alone;
 its timing is worse than run 30's and it was not carried further. Run 36
 is the committed flow with the new grid, the views' input slew limit and
-the changed ECO stage, judged by a whole sign-off run whose DRC check had
-not ended when its row was written; its routed picture is
-``l1i_top_routed.png``.
+the changed ECO stage, judged by a whole sign-off run; its routed picture
+is ``l1i_top_routed.png``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -32,11 +32,14 @@ passed, and its static drop failed there (3.97% against 1.0%).
 Three changes since run 30 are built into run 36, the committed flow from
 the floorplan on run 21's partition (flow of commit 9bf4562, RTL of
 7204c4e). Its router ended the ECO stage with no marker. Its whole
-sign-off run had not ended at the commit that this README describes. Every
-check that had ended passed, the static drop (0.75% on VDD, 0.76% on VSS),
-routing, clocks, LVS and the mutants among them, except slack (setup
--43.8 ps at SS on 25 endpoints, hold -19.2 ps at FF on 204) and electrical
-(95 pins over the slew limit at SS, worst 485.5 ps). The changes are these:
+sign-off run passed 24 checks, the static drop (0.75% on VDD, 0.76% on
+VSS), routing, DRC, LVS, clocks and the mutants among them. It is open on
+slack (setup -43.8 ps at SS on 25 endpoints, hold -19.2 ps at FF on 204)
+and electrical (95 pins over the slew limit at SS, worst 485.5 ps), and it
+failed on the record row and on two pending rows that it cleared (drop and
+routing, since removed), and on levels, because the partition's sign-off
+report predates the arbiter change of commit 7204c4e. The changes are
+these:
 
 * The top grid puts six M7 straps of each net around every partition's pin
   midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
@@ -91,7 +94,7 @@ the scan shift on run 26's) where so marked. The bench, mutant and coverage figu
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top router check and LVS clean on run 36, DRC clean on run 24 | runs 21, 24, 36 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and router check clean on run 36 | runs 21, 36 |
 | SLVT share | at most 25% | partition 0.1%, top 2.9% | runs 21, 36 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (run 36; 3.97% and 4.02% on run 24's grid) | runs 21, 36 |
 | Slew, load | library limits | partition passes; top 95 pins over at SS after the routed ECO (run 36; run 30: 10) | runs 21, 36 |
@@ -123,8 +126,8 @@ the final drop's specification, review, models, RTL and bench patches.
 
 Open:
 the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
-95 slew pins in run 36's whole run, its DRC (not ended at this commit) and
-its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
+95 slew pins in run 36's whole run, its levels check (a whole run of the
+partition on the current RTL) and its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
 hold -19.2 ps; run 30 had -143.7 ps behind the slow partition inputs) and
 the targets check on run 36 (the partitions' register mean 45.4 to 56.2 ps
 after the top's at SS, `clk_ctl` 50.9 ps early at FF, limit 30 ps; the
