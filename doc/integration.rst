@@ -128,11 +128,10 @@ Note the following points about the views:
   library must give the port delays another reference. In run 21 the pins
   chosen were ``u_lookup/plru[15][0]$_DFFE_PP_/CLK`` at SS and
   ``g_buffer[3].u_op_buffer/g_entry[1].pair[123]$_DFF_P_/CLK`` at FF.
-* ``make handoff`` has not been run yet, and no LEF or Liberty view of the
-  top has been written for any top layout. Run today, the target would
-  rebuild the top with the committed flow, which has not been signed off.
-  The top's views then stay preliminary until that build has passed its own
-  sign-off run.
+* ``make handoff`` has not been run yet. The top's LEF and its Liberty
+  views at slow, fast and typical were written from run 36, one corner a
+  session, by the steps of ``top-abstract``, and were not gathered. Run 36
+  has not passed sign-off, so these views stay preliminary.
 
 3 Floorplan and pin map
 =======================

@@ -139,8 +139,9 @@ followed the buffers it sized up, so the round needs a check of its changes
 together. The final top must be built again on the new grid and on final
 partition views with the input slew limit, then go through the routed ECO
 and a whole sign-off run. The hand-off views of both revisions were not
-gathered: the top's LEF and typical Liberty view were written once on run
-30 to try `top-abstract`. The clock buffers that the tree builder leaves to
+gathered; the top's LEF and its Liberty views at three corners were
+written from run 36 by the steps of `top-abstract`, and the final
+partition's views were written again with the input slew limit. The clock buffers that the tree builder leaves to
 one side of their leaves (up to 60 ps late at FF under
 `clkbuf_5_17_0_clk_regs`) need a fix before repair. The top's own logic is
 81% over its planned cell count. The partition level's nine surviving
