@@ -82,7 +82,9 @@ The record row is pending until a layout passes. The levels check read::
 
     fail l1i_partition: build/signoff/l1i_partition/report.json says PASS, but changed since: rtl/l1i_miss_arbiter.sv
 
-so the partition's whole run was made again on the current RTL.
+so the partition's whole run was made again on the current RTL, on run
+21's layout. It gave SIGNOFF PASS with 29 checks, equivalence and the
+record among them.
 
 The drop check's lines were these::
 

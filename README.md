@@ -12,7 +12,8 @@ control registers. There are 72 SRAM macros in all.
 
 The design is **not signed off**: the partition and its final revision are,
 the top is not. The partition of the committed flow (run 21) gives SIGNOFF
-PASS in both modes at every corner, and the final revision's partition,
+PASS in both modes at every corner, again in a whole run on the RTL of
+commit 7204c4e (29 checks), and the final revision's partition,
 built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
