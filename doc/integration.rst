@@ -53,8 +53,8 @@ with the top grid of section 7.2 and the partition views' input slew limit
        Run 30 (four checks): clocks pass (port skew 30.4 ps, clock-pin slew
        56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps), slew (10 pins)
        and one router marker. Run 36's whole run: drop, routing, clocks,
-       DRC and LVS pass; open on setup (-43.8 ps), hold (-19.2 ps) and slew
-       (95 pins). Levels and record open (section 12).
+       DRC, LVS and levels pass (SIGNOFF OPEN); open on setup (-43.8 ps),
+       hold (-19.2 ps) and slew (95 pins). Record open (section 12).
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -1096,9 +1096,9 @@ views of the base revision.
    * - Item
      - State
      - Run
-   * - Top levels
-     - Run 36's levels check failed because the partition's sign-off
-       report predated the arbiter change of commit 7204c4e.
+   * - Top verdict
+     - Run 36's second whole run gives SIGNOFF OPEN (27 checks pass), open
+       on slack, electrical and the record row.
      - 36
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on run 36. The

@@ -84,7 +84,10 @@ The record row is pending until a layout passes. The levels check read::
 
 so the partition's whole run was made again on the current RTL, on run
 21's layout. It gave SIGNOFF PASS with 29 checks, equivalence and the
-record among them.
+record among them. A second whole run of run 36 (10 cores, 41 minutes)
+then gave the verdict below, open only on rows of the pending list::
+
+    SIGNOFF OPEN l1i_top (not signed off): 27 passed; open: slack, electrical, record
 
 The drop check's lines were these::
 

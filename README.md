@@ -32,15 +32,15 @@ passed, and its static drop failed there (3.97% against 1.0%).
 
 Three changes since run 30 are built into run 36, the committed flow from
 the floorplan on run 21's partition (flow of commit 9bf4562, RTL of
-7204c4e). Its router ended the ECO stage with no marker. Its whole
-sign-off run passed 24 checks, the static drop (0.75% on VDD, 0.76% on
-VSS), routing, DRC, LVS, clocks and the mutants among them. It is open on
-slack (setup -43.8 ps at SS on 25 endpoints, hold -19.2 ps at FF on 204)
-and electrical (95 pins over the slew limit at SS, worst 485.5 ps), and it
-failed on the record row and on two pending rows that it cleared (drop and
-routing, since removed), and on levels, because the partition's sign-off
-report predates the arbiter change of commit 7204c4e. The changes are
-these:
+7204c4e). Its router ended the ECO stage with no marker. Its
+second whole sign-off run gives SIGNOFF OPEN: 27 checks pass, the static
+drop (0.75% on VDD, 0.76% on VSS), routing, DRC, LVS, clocks, levels and
+the mutants among them, and it is open only on slack (setup -43.8 ps at SS
+on 25 endpoints, hold -19.2 ps at FF on 204), electrical (95 pins over the
+slew limit at SS, worst 485.5 ps) and its record row. Its first whole run
+had also failed levels, because the partition's sign-off report predated
+the arbiter change of commit 7204c4e, and two pending rows that it cleared.
+The changes are these:
 
 * The top grid puts six M7 straps of each net around every partition's pin
   midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
@@ -127,8 +127,7 @@ the final drop's specification, review, models, RTL and bench patches.
 
 Open:
 the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
-95 slew pins in run 36's whole run, its levels check (a whole run of the
-partition on the current RTL) and its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
+95 slew pins in run 36's whole run (SIGNOFF OPEN) and its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
 hold -19.2 ps; run 30 had -143.7 ps behind the slow partition inputs) and
 the targets check on run 36 (the partitions' register mean 45.4 to 56.2 ps
 after the top's at SS, `clk_ctl` 50.9 ps early at FF, limit 30 ps; the
