@@ -2,9 +2,9 @@
 # clock_trunk.tcl  Partition clock trunk and tree balance of the top
 # ============================================================================
 
-# Sourced by post_cts.tcl once the register and clk_ctl trees are built, with
-# the partitions' and filter banks' clock pins taken off the clock by
-# pre_cts.tcl (::bank_clock_pins).
+# Sourced by post_cts.tcl once the register and clk_ctl trees are built and
+# tree_centres.tcl has been read, with the partitions' and filter banks'
+# clock pins taken off the clock by pre_cts.tcl (::bank_clock_pins).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -146,6 +146,17 @@ proc partition_registers {pins insertion corner} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + [dict get $insertion $corner]}]
 }
 
+# Routed shifts
+# The placement estimate misses how the routed wires shift the trees against
+# each other. On run 36, the same database estimated and then extracted once
+# routed read the partitions' registers 34 ps (SS) and 22 ps (FF) later
+# against the top's registers, mostly on the trunk's 200 um legs from its
+# root to its halves, and the clk_ctl registers 30 ps (SS) and 32 ps (FF)
+# earlier. Each side is balanced as it will read once routed.
+proc routed {shift what corner} {
+    return [expr {[{*}$what $corner] + [dict get $shift $corner] * 1e-12}]
+}
+
 # {corner seconds}: how much later the reference is than the delayed side
 proc lag {reference delayed corners} {
     set found {}
@@ -155,14 +166,6 @@ proc lag {reference delayed corners} {
     return $found
 }
 
-proc worse {lags} {
-    set worst 0.0
-    dict for {corner value} $lags {
-        set worst [expr {max($worst, abs($value))}]
-    }
-    return $worst
-}
-
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set delay_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -170,7 +173,7 @@ set delay_y [expr {$trunk_y + round(4 * $dbu)}]
 
 # Delay one side by buffers after its port, with the instances in keep left
 # on the port, for as long as the next buffer is expected to reduce the worse
-# lag. The first buffer's step is taken as 12 ps fast and 19 ps slow.
+# lag and does. The first buffer's step is taken as 12 ps fast and 19 ps slow.
 proc delay_root {port keep reference delayed corners master x y} {
     set block [ord::get_db_block]
     set lags [lag $reference $delayed $corners]
@@ -181,7 +184,7 @@ proc delay_root {port keep reference delayed corners master x y} {
         dict for {corner value} $lags {
             dict set next $corner [expr {$value - [dict get $step $corner]}]
         }
-        if {[worse $next] >= [worse $lags]} break
+        if {[worse_lag $next] >= [worse_lag $lags]} break
         set root [[$block findBTerm $port] getNet]
         set held {}
         foreach name $keep {
@@ -189,12 +192,30 @@ proc delay_root {port keep reference delayed corners master x y} {
             $term disconnect
             lappend held $term
         }
-        insert_after_driver $root $master ${port}_delay[llength [$block getInsts]] $x [expr {$y + $count * 270}]
+        set name ${port}_delay[llength [$block getInsts]]
+        set out [insert_after_driver $root $master $name $x [expr {$y + $count * 270}]]
         foreach term $held {
             $term connect $root
         }
         estimate_parasitics -placement
         set now [lag $reference $delayed $corners]
+
+        # A buffer that overshoots further than the lag it took away is
+        # taken out again (the trunk's first one moved the partitions 35 ps
+        # at SS against the expected 19, run 37).
+        if {[worse_lag $now] > [worse_lag $lags]} {
+            set buffer [$block findInst $name]
+            foreach term [$out getITerms] {
+                if {[$term getInst] ne $buffer} {
+                    $term disconnect
+                    $term connect $root
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+            estimate_parasitics -placement
+            break
+        }
         dict for {corner value} $now {
             dict set step $corner [expr {[dict get $lags $corner] - $value}]
         }
@@ -216,7 +237,9 @@ proc lags_text {lags} {
 }
 
 # Registers first, then the trunk if the registers end up later
-set partitions [list partition_registers $partition_pins $insertion]
+set trunk_shift [dict create slow $::env(TRUNK_ROUTED_SHIFT_SLOW) fast $::env(TRUNK_ROUTED_SHIFT_FAST)]
+set ctl_shift [dict create slow $::env(CTL_ROUTED_SHIFT_SLOW) fast $::env(CTL_ROUTED_SHIFT_FAST)]
+set partitions [list routed $trunk_shift [list partition_registers $partition_pins $insertion]]
 set registers  [list register_mean clk]
 lassign [delay_root clk clk_trunk_root $partitions $registers $corners \
     $delay_master $delay_x $delay_y] count lags
@@ -235,7 +258,7 @@ utl::info FLW 934 "Partition trunk: $count delay buffers, top registers later by
 # clk_ctl on the same mean
 set ctl_box [[lindex [[$block findBTerm clk_ctl] getBPins] 0] getBBox]
 set ctl_x [expr {([$ctl_box xMin] + [$ctl_box xMax]) / 2}]
-lassign [delay_root clk_ctl {} $registers [list register_mean clk_ctl] $corners \
+lassign [delay_root clk_ctl {} $registers [list routed $ctl_shift [list register_mean clk_ctl]] $corners \
     $delay_master $ctl_x $delay_y] count lags
 utl::info FLW 935 "clk_ctl tree: $count delay buffers, clk registers later by [lags_text $lags]."
 detailed_placement

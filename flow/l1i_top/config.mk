@@ -180,6 +180,13 @@ export TOP_TAP_BUFFER         = BUFx8_ASAP7_75t_L
 export TOP_TRUNK_OFFSET       = 3.0
 export TOP_DELAY_BUFFER       = BUFx4_ASAP7_75t_L
 
+# Routed minus estimated arrival, in ps, of the partitions' registers and of
+# the clk_ctl registers against the top's clk registers (run 36)
+export TRUNK_ROUTED_SHIFT_SLOW = 34
+export TRUNK_ROUTED_SHIFT_FAST = 22
+export CTL_ROUTED_SHIFT_SLOW   = -30
+export CTL_ROUTED_SHIFT_FAST   = -32
+
 # Filter banks are clocked ahead of the registers, in ps at the fast corner.
 export BANK_CLOCK_ADVANCE     = 50
 export BANK_CLOCK_BUFFER      = BUFx6f_ASAP7_75t_L
@@ -208,6 +215,7 @@ export TRUNK_GCELL           = 0.57
 export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
 export HOLD_ECO_MARGIN       = 5
+export HOLD_ECO_SLEW_MARGIN  = 10
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 
 # The stock repair at global route is replaced by post_grt.tcl. The trunk's

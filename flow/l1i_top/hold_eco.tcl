@@ -4,8 +4,9 @@
 
 # The global route's parasitics still differ from the routed wires. On the
 # extracted wires, each hold miss gets a delay cell at its capture pin, the
-# cells of each setup miss's path get their SLVT twins, and each load of a
-# partition output still over the slew limit gets a repeater chain. As in
+# cells of each setup miss's path get their SLVT twins, each load of a
+# partition output still over the slew limit gets a repeater chain, and
+# repair_design mends the other slew and load misses. As in
 # slew_eco.tcl, one session chooses these on a read-only database with the
 # extraction read back as SPEF, and a second one (HOLD_ECO_APPLY) makes them,
 # places the new cells with every other cell fixed, and routes what changed.
@@ -74,26 +75,21 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
         incr chosen
     }
 
-    # SLVT twins on the setup misses' paths, weak buffers sized up
+    # SLVT twins on the setup misses' paths
+    # Weak buffers on these paths were also sized up to BUFx6f in run 36, and
+    # the larger input pins left 95 pins over the slew limit on the nets that
+    # drive them, so buffers only get their twins.
     set twins {}
-    set sizes {}
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
         -endpoint_path_count 1 -slack_max 0] {
         foreach point [get_property $path points] {
             set cell [get_cells -of_objects [get_property $point pin]]
             if {[get_property $cell is_macro]} continue
             set master [get_property $cell ref_name]
-            if {[regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_(L|R|SL)$} $master]} {
-                dict set sizes [get_full_name $cell] BUFx6f_ASAP7_75t_SL
-                continue
-            }
             if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} continue
             if {[get_lib_cells -quiet */$twin] eq ""} continue
             dict set twins [get_full_name $cell] $twin
         }
-    }
-    dict for {name master} $sizes {
-        puts $handle [list size $name $master]
     }
     dict for {name twin} $twins {
         puts $handle [list swap $name $twin]
@@ -161,7 +157,7 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     }
 
     close $handle
-    utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins, [dict size $sizes] buffers sized up,\
+    utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins,\
         $chains repeater chains, [llength $reroutes] nets with markers and\
         [llength $nudges] cells beside supply markers chosen"
     exit
@@ -182,6 +178,9 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# The extraction of the choosing session, for repair_design below
+read_spef $::env(RESULTS_DIR)/5_route_hold.spef
 
 # Delay cells and the nets they split
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -204,18 +203,6 @@ foreach line [split [read $handle] "\n"] {
         swap {
             lassign $line kind name twin
             [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
-            incr swapped
-        }
-        size {
-            lassign $line kind name master
-            set inst [sta::sta_to_db_inst [get_cells $name]]
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setPlacementStatus PLACED
-            foreach term [$inst getITerms] {
-                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-                    lappend changed [$term getNet]
-                }
-            }
             incr swapped
         }
         reroute {
@@ -245,6 +232,30 @@ foreach line [split [read $handle] "\n"] {
     }
 }
 close $handle
+
+# Slew and load on the extracted wires
+# The slew swap ahead of this round leaves pins over the limit that no SLVT
+# twin mends (10 on run 36). repair_design reads the extraction of every
+# untouched net. The cells that it adds or resizes are placed again and
+# their nets routed again.
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+repair_design -slew_margin $::env(HOLD_ECO_SLEW_MARGIN) -cap_margin $::env(HOLD_ECO_SLEW_MARGIN)
+set repaired 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
+    $inst setPlacementStatus PLACED
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+            lappend changed [$term getNet]
+        }
+    }
+    incr repaired
+}
+utl::info FLW 989 "repair_design added or resized $repaired cells"
 detailed_placement
 
 # Cells beside the moved, added or resized ones

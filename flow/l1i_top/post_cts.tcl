@@ -7,6 +7,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# Register tree branches at their loads' centre
+source $::env(TOP_HOOKS_DIR)/tree_centres.tcl
+centre_register_tree clk_regs
+detailed_placement
+estimate_parasitics -placement
+
 # Slow clock buffers
 # Resized before the trunk and the root delays are set, which balance the
 # trees with these buffers in place.
@@ -16,6 +22,15 @@ split_long_leaves $::env(CLOCK_LEAF_SPAN)
 detailed_placement
 estimate_parasitics -placement
 strengthen_clock_leaves $::env(CLOCK_LEAF_SLEW)
+detailed_placement
+estimate_parasitics -placement
+
+# East column and class table trees on the centred register tree
+set register_pins [cone_registers [[ord::get_db_block] findNet clk_regs]]
+set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
+foreach root {clk_east_root clkbuf_0_clk} {
+    balance_subtree $root $register_pins $delay_master
+}
 detailed_placement
 estimate_parasitics -placement
 

@@ -52,7 +52,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/place.sha,\
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts.sha,\
   $(TOP_STAMPS)/place.sha flow/scripts/pre_cts.tcl $(TOP_HOOKS)/pre_cts.tcl $(TOP_HOOKS)/post_cts.tcl \
-  $(TOP_HOOKS)/clock_trunk.tcl $(TOP_HOOKS)/hold_cells.tcl $(TOP_HOOKS)/long_leaves.tcl flow/scripts/bank_clocks.tcl flow/scripts/clock_leaves.tcl \
+  $(TOP_HOOKS)/clock_trunk.tcl $(TOP_HOOKS)/tree_centres.tcl $(TOP_HOOKS)/hold_cells.tcl $(TOP_HOOKS)/long_leaves.tcl flow/scripts/bank_clocks.tcl flow/scripts/clock_leaves.tcl \
   build/l1i_partition/clock_insertion_fast.txt,))
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
@@ -91,8 +91,11 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_route_eco
-	HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply
+	for try in 1 2 3; do \
+	  HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$$try && break; \
+	  [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
+	done
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
