@@ -609,15 +609,35 @@ have a tree of their own below a root buffer at the centre of their clock
 pins, fed from the ``clk`` pin beside the strip's register tree. The
 partitions block the south of the die west of the column, so a single
 register tree put its branch points for the column in the strip, hundreds of
-microns from their leaves. The register tree of the top,
-or else the trunk, is delayed at its root by buffers until the mean arrival
+microns from their leaves.
+
+The tree builder draws the register tree over the whole die, and its branch
+buffers are legalised onto the strip's south edge, where a level-5 buffer
+drove up to 33 leaves through 135 um of wire from one end. Every branch
+buffer of the register tree is therefore moved to the centre of its loads,
+deepest first, and the long-wire repair buffers inside the tree are removed.
+The class table's gated tree and the east column's tree, which the builder
+balanced against the register tree before these moves, are then delayed at
+their roots to its mean. The top's registers, or else the trunk, are delayed
+by a buffer in front of each load of the ``clk`` pin until the mean arrival
 at the top's registers meets the partitions' register mean (the pin arrival
-plus the insertion delay). Buffer chains and trees scale differently from
-the fast to the slow corner, so the number of buffers is the one with the
-smallest worse difference over both corners. The ``clk_ctl`` tree is delayed
-to the ``clk`` mean in the same way. The filter banks hang on the register
-tree about 50 ps ahead of the registers, for their hold requirement, as the
-partition's banks do.
+plus the insertion delay). The ``clk_ctl`` tree is delayed to the ``clk``
+mean in the same way. Buffer chains and trees scale differently from the
+fast to the slow corner, so the number of buffers is the one with the
+smallest worse difference over both corners. The placement estimate reads
+the trunk's 200 um legs faster than their routed wires, so each balance
+counts the shift that the extraction of a routed top showed against the
+estimate of the same database. The table below gives these shifts.
+
+=========================================================  ========  ========
+Shift, routed against estimated                            SS        FF
+=========================================================  ========  ========
+Partitions' register mean against the top's ``clk``        +34 ps    +22 ps
+``clk_ctl`` register mean against the top's ``clk``        -30 ps    -32 ps
+=========================================================  ========  ========
+
+The filter banks hang on the register tree about 50 ps ahead of the
+registers, for their hold requirement, as the partition's banks do.
 
 The table below gives the clock balance targets that the top is held to at
 each corner, measured on the final layout with its parasitics.

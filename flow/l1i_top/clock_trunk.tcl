@@ -27,29 +27,6 @@ proc register_mean {clock corner} {
     return [dict get [lindex [::clock_arrival::measure $clock] 2] $corner]
 }
 
-# One buffer between a net's driver and all of its loads
-proc insert_after_driver {net master name x y} {
-    set block [ord::get_db_block]
-    set loads {}
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal]} {
-            lappend loads $term
-        }
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block ${name}_out]
-    $out setSigType CLOCK
-    foreach term $loads {
-        $term disconnect
-        $term connect $out
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $out
-}
-
 # ----------------------------------------------------------------------------
 # Partition taps
 # ----------------------------------------------------------------------------
@@ -167,14 +144,13 @@ proc lag {reference delayed corners} {
 }
 
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set delay_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set delay_y [expr {$trunk_y + round(4 * $dbu)}]
 
-# Delay one side by buffers after its port, with the instances in keep left
-# on the port, for as long as the next buffer is expected to reduce the worse
-# lag and does. The first buffer's step is taken as 12 ps fast and 19 ps slow.
-proc delay_root {port keep reference delayed corners master x y} {
+# Delay one side by a buffer in front of each load of its port, the
+# instances in keep aside, for as long as the next step is expected to
+# reduce the worse lag and does. The first step is taken as 12 ps fast and
+# 19 ps slow. One buffer driving all the register side's loads from the port
+# moved it by more than twice that (run 37), so each load gets its own.
+proc delay_root {port keep reference delayed corners master} {
     set block [ord::get_db_block]
     set lags [lag $reference $delayed $corners]
     set step {fast 12e-12 slow 19e-12}
@@ -185,34 +161,17 @@ proc delay_root {port keep reference delayed corners master x y} {
             dict set next $corner [expr {$value - [dict get $step $corner]}]
         }
         if {[worse_lag $next] >= [worse_lag $lags]} break
-        set root [[$block findBTerm $port] getNet]
-        set held {}
-        foreach name $keep {
-            set term [[$block findInst $name] findITerm A]
-            $term disconnect
-            lappend held $term
-        }
-        set name ${port}_delay[llength [$block getInsts]]
-        set out [insert_after_driver $root $master $name $x [expr {$y + $count * 270}]]
-        foreach term $held {
-            $term connect $root
+        set buffers {}
+        foreach term [[[$block findBTerm $port] getNet] getITerms] {
+            if {![$term isInputSignal] || [[$term getInst] getName] in $keep} continue
+            lappend buffers [delay_pin $term $master ${port}_delay[llength [$block getInsts]]]
         }
         estimate_parasitics -placement
         set now [lag $reference $delayed $corners]
-
-        # A buffer that overshoots further than the lag it took away is
-        # taken out again (the trunk's first one moved the partitions 35 ps
-        # at SS against the expected 19, run 37).
         if {[worse_lag $now] > [worse_lag $lags]} {
-            set buffer [$block findInst $name]
-            foreach term [$out getITerms] {
-                if {[$term getInst] ne $buffer} {
-                    $term disconnect
-                    $term connect $root
-                }
+            foreach buffer $buffers {
+                remove_delay $buffer
             }
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $out
             estimate_parasitics -placement
             break
         }
@@ -222,7 +181,7 @@ proc delay_root {port keep reference delayed corners master x y} {
         set lags $now
         incr count
         if {$count > 60} {
-            utl::error FLW 932 "$port: 60 delay buffers did not balance the tree."
+            utl::error FLW 932 "$port: 60 delay steps did not balance the tree."
         }
     }
     return [list $count $lags]
@@ -241,9 +200,8 @@ set trunk_shift [dict create slow $::env(TRUNK_ROUTED_SHIFT_SLOW) fast $::env(TR
 set ctl_shift [dict create slow $::env(CTL_ROUTED_SHIFT_SLOW) fast $::env(CTL_ROUTED_SHIFT_FAST)]
 set partitions [list routed $trunk_shift [list partition_registers $partition_pins $insertion]]
 set registers  [list register_mean clk]
-lassign [delay_root clk clk_trunk_root $partitions $registers $corners \
-    $delay_master $delay_x $delay_y] count lags
-utl::info FLW 933 "Register tree: $count delay buffers, partitions' registers later by [lags_text $lags]."
+lassign [delay_root clk clk_trunk_root $partitions $registers $corners $delay_master] count lags
+utl::info FLW 933 "Register tree: $count delay steps, partitions' registers later by [lags_text $lags]."
 
 set root_loads {}
 foreach term [$clock_port_net getITerms] {
@@ -251,15 +209,12 @@ foreach term [$clock_port_net getITerms] {
         lappend root_loads [[$term getInst] getName]
     }
 }
-lassign [delay_root clk $root_loads $registers $partitions $corners \
-    $delay_master $delay_x $delay_y] count lags
-utl::info FLW 934 "Partition trunk: $count delay buffers, top registers later by [lags_text $lags]."
+lassign [delay_root clk $root_loads $registers $partitions $corners $delay_master] count lags
+utl::info FLW 934 "Partition trunk: $count delay steps, top registers later by [lags_text $lags]."
 
 # clk_ctl on the same mean
-set ctl_box [[lindex [[$block findBTerm clk_ctl] getBPins] 0] getBBox]
-set ctl_x [expr {([$ctl_box xMin] + [$ctl_box xMax]) / 2}]
 lassign [delay_root clk_ctl {} $registers [list routed $ctl_shift [list register_mean clk_ctl]] $corners \
-    $delay_master $ctl_x $delay_y] count lags
-utl::info FLW 935 "clk_ctl tree: $count delay buffers, clk registers later by [lags_text $lags]."
+    $delay_master] count lags
+utl::info FLW 935 "clk_ctl tree: $count delay steps, clk registers later by [lags_text $lags]."
 detailed_placement
 estimate_parasitics -placement

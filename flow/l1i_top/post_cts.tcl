@@ -28,9 +28,10 @@ estimate_parasitics -placement
 # East column and class table trees on the centred register tree
 set register_pins [cone_registers [[ord::get_db_block] findNet clk_regs]]
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
-foreach root {clk_east_root clkbuf_0_clk} {
-    balance_subtree $root $register_pins $delay_master
-}
+# The east column's root hangs below the class table's tree, so the class
+# table's registers are balanced first.
+balance_subtree clkbuf_0_clk clk_east_root $register_pins $delay_master
+balance_subtree clk_east_root {} $register_pins $delay_master
 detailed_placement
 estimate_parasitics -placement
 

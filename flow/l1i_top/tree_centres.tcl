@@ -153,38 +153,61 @@ proc worse_lag {lags} {
     return $worst
 }
 
+# One buffer in front of a clock input pin, a row above its instance, and
+# its removal
+proc delay_pin {term master name} {
+    set block [ord::get_db_block]
+    set net [$term getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    $term disconnect
+    $term connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    set inst [$term getInst]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$inst getMaster] getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_delay {buffer} {
+    set in  [[$buffer findITerm A] getNet]
+    set out [[$buffer findITerm Y] getNet]
+    foreach term [$out getITerms] {
+        if {[$term getInst] ne $buffer} {
+            $term disconnect
+            $term connect $in
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+}
+
 # Delay buffers between the sub-tree's root buffer and its input net, for as
-# long as each reduces the worse lag of the two corners
-proc balance_subtree {root_name reference master} {
+# long as each reduces the worse lag of the two corners. The registers below
+# the roots in inner are left out of the mean, since those sub-trees are
+# balanced after this one.
+proc balance_subtree {root_name inner reference master} {
     set block [ord::get_db_block]
     set root [$block findInst $root_name]
     if {$root eq "NULL"} {
         utl::error FLW 962 "No clock root $root_name"
     }
     set pins [cone_registers [[$root findITerm Y] getNet]]
+    foreach name $inner {
+        set left_out [cone_registers [[[$block findInst $name] findITerm Y] getNet]]
+        set pins [lmap pin $pins {if {$pin in $left_out} continue; set pin}]
+    }
     set lags [cone_lags $reference $pins]
     set count 0
     while {1} {
-        set input [$root findITerm A]
-        set net [$input getNet]
-        set name ${root_name}_delay$count
-        set buffer [odb::dbInst_create $block $master $name]
-        set out [odb::dbNet_create $block ${name}_out]
-        $out setSigType CLOCK
-        $input disconnect
-        $input connect $out
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $out
-        lassign [$root getLocation] x y
-        $buffer setLocation $x [expr {$y + ($count + 1) * [[$root getMaster] getHeight]}]
-        $buffer setPlacementStatus PLACED
+        set buffer [delay_pin [$root findITerm A] $master ${root_name}_delay$count]
         estimate_parasitics -placement
         set now [cone_lags $reference $pins]
         if {[worse_lag $now] >= [worse_lag $lags]} {
-            $input disconnect
-            $input connect $net
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $out
+            remove_delay $buffer
             estimate_parasitics -placement
             break
         }
