@@ -237,7 +237,10 @@ close $handle
 # The slew swap ahead of this round leaves pins over the limit that no SLVT
 # twin mends (10 on run 36). repair_design reads the extraction of every
 # untouched net. The cells that it adds or resizes are placed again and
-# their nets routed again.
+# their nets routed again. The delay cells are barred again first: with
+# them free, repair_design buffered long wires with HB1xp67 cells, one of
+# which drove 30 fF at a 731 ps slew (run 37, first apply).
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]

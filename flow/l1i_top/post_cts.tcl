@@ -35,11 +35,11 @@ balance_subtree clk_east_root {} $register_pins $delay_master
 detailed_placement
 estimate_parasitics -placement
 
-# Partition trunk, tree balance
-source $::env(TOP_HOOKS_DIR)/clock_trunk.tcl
-
 # Filter banks on the register tree
+# Their feeds load the east column's tree, whose registers then read 23 ps
+# later at SS (run 37), so that tree is balanced again after them.
 source $::env(PROJECT_ROOT)/flow/scripts/bank_clocks.tcl
+set block [ord::get_db_block]
 set filter_banks {}
 foreach entry $::bank_clock_pins {
     set name [lindex $entry 0]
@@ -48,6 +48,15 @@ foreach entry $::bank_clock_pins {
 }
 feed_banks clk [lsort -dictionary $filter_banks] $::env(BANK_CLOCK_ADVANCE) $::env(BANK_CLOCK_BUFFER) \
     $::env(BANK_FEED_PS_PER_UM)
+detailed_placement
+estimate_parasitics -placement
+balance_subtree clk_east_root {} $register_pins $delay_master
+detailed_placement
+estimate_parasitics -placement
+
+# Partition trunk, tree balance
+source $::env(TOP_HOOKS_DIR)/clock_trunk.tcl
+
 
 # Port budgets
 # Port delays count from the registers' mean clock arrival, which exists only

@@ -186,9 +186,10 @@ proc remove_delay {buffer} {
 }
 
 # Delay buffers between the sub-tree's root buffer and its input net, for as
-# long as each reduces the worse lag of the two corners. The registers below
-# the roots in inner are left out of the mean, since those sub-trees are
-# balanced after this one.
+# long as each reduces the worse lag of the two corners. Where the sub-tree
+# is late, the delay buffers of an earlier call are taken out instead while
+# that helps. The registers below the roots in inner are left out of the
+# mean, since those sub-trees are balanced after this one.
 proc balance_subtree {root_name inner reference master} {
     set block [ord::get_db_block]
     set root [$block findInst $root_name]
@@ -202,8 +203,24 @@ proc balance_subtree {root_name inner reference master} {
     }
     set lags [cone_lags $reference $pins]
     set count 0
-    while {1} {
-        set buffer [delay_pin [$root findITerm A] $master ${root_name}_delay$count]
+    while {[dict get $lags slow] < 0} {
+        set driver [[[$root findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ${root_name}_delay* [[$driver getInst] getName]]} break
+        set buffer [$driver getInst]
+        set name [$buffer getName]
+        remove_delay $buffer
+        estimate_parasitics -placement
+        set now [cone_lags $reference $pins]
+        if {[worse_lag $now] >= [worse_lag $lags]} {
+            delay_pin [$root findITerm A] $master $name
+            estimate_parasitics -placement
+            break
+        }
+        set lags $now
+        incr count -1
+    }
+    while {$count >= 0} {
+        set buffer [delay_pin [$root findITerm A] $master ${root_name}_delay[llength [$block getInsts]]]
         estimate_parasitics -placement
         set now [cone_lags $reference $pins]
         if {[worse_lag $now] >= [worse_lag $lags]} {
@@ -217,6 +234,6 @@ proc balance_subtree {root_name inner reference master} {
             utl::error FLW 963 "$root_name: 20 delay buffers did not balance it."
         }
     }
-    utl::info FLW 964 "$root_name: $count delay buffers, [llength $pins] registers, register tree later by\
+    utl::info FLW 964 "$root_name: $count delay buffers added, [llength $pins] registers, register tree later by\
         [format %.1f [expr {[dict get $lags fast] * 1e12}]] ps fast, [format %.1f [expr {[dict get $lags slow] * 1e12}]] ps slow"
 }
