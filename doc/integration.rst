@@ -48,13 +48,15 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36
+     - runs 24, 30, 36, 37
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 30 (four checks): clocks pass (port skew 30.4 ps, clock-pin slew
        56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps), slew (10 pins)
        and one router marker. Run 36's whole run: drop, routing, clocks,
        DRC, LVS and levels pass (SIGNOFF OPEN); open on setup (-43.8 ps),
-       hold (-19.2 ps) and slew (95 pins). Record open (section 12).
+       hold (-19.2 ps) and slew (95 pins). Record open (section 12). Run 37
+       (the register tree centred, section 5.2) has the flow's own final
+       report only: setup -134.8 ps, hold -27.3 ps, 189 slew pins, no sign-off run.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -678,10 +680,13 @@ same 100 MHz shift clock.
 
 The top's tree drives the eight partition taps from a trunk along the south
 edge of the strip, a separate tree for the east column and a tree for
-``clk_ctl``. The top's register trees, or else the trunk, are delayed at the
-root until the top's register mean meets the partitions' register mean (pin
-arrival plus insertion delay), and the ``clk_ctl`` tree is delayed to the
-``clk`` mean in the same way. The targets of the Dentil-L1I specification,
+``clk_ctl``. From run 37 on, the register tree's branch buffers stand at the
+centre of their loads, and the class table's and the east column's trees
+are delayed at their roots to its mean. The top's register trees, or else
+the trunk, are delayed at the root until the top's register mean meets the
+partitions' register mean (pin arrival plus insertion delay), and the
+``clk_ctl`` tree is delayed to the ``clk`` mean in the same way, both as
+they will read once routed (Dentil-L1I specification, section 5). The targets of the Dentil-L1I specification,
 section 5, and the figures of run 13 are listed below.
 
 .. list-table::

@@ -139,3 +139,13 @@ again from the routed database before the round
 (``5_route_before_eco.odb``) with the same choice file. The worst hold path
 of the first apply ran from ``u_ctl_reset_sync.sync_n`` (``clk_ctl``) to
 ``u_l2_tags.issued[61]`` (``clk``).
+
+Second apply and what was not run
+---------------------------------
+
+The second apply routed with the same choice file. Its final report reads setup -134.8 ps on 17 endpoints (total -494 ps), hold -27.3 ps, 189 pins over the slew limit and 0 over the load limit.
+
+No whole sign-off run, flat timing or targets check was run on run 37, so
+the figures above are the flow's own (its final report read the same setup
+slack and slew count as sign-off on run 36). The run's routed picture was
+not taken.

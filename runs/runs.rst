@@ -49,6 +49,8 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 32   l1i_top        final, eco/   GDS, four checks   -87.7      -2,669      -32.5     0         (13)   .
 34   l1i_top        7204c4e       second ECO round   -62.0      -217        -61.0     0         (1)    .
 36   l1i_top        7204c4e       GDS, whole run     -43.8      -263        -19.2     0         0 (0)  6,655 um2
+37   l1i_top        7204c4e       routed ECO (a)     -225.9     -2,051      -26.2     0         (0)    .
+37   l1i_top        7204c4e       routed ECO (b)     -134.8     -494        -27.3     0         (0)    .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -91,7 +93,10 @@ buffers, judged by the slack, clocks, electrical and routing checks alone;
 its timing is worse than run 30's and it was not carried further. Run 36
 is the committed flow with the new grid, the views' input slew limit and
 the changed ECO stage, judged by a whole sign-off run; its routed picture
-is ``l1i_top_routed.png``.
+is ``l1i_top_routed.png``. Run 37 is run 36 again from the clock tree on,
+with the register tree centred on its loads; its rows are the flow's own
+final report, not sign-off's, for the first apply of its ECO round (a),
+whose repair_design used delay cells as buffers, and for the second (b).
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

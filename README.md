@@ -18,46 +18,25 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The best judged top so far is run 30 (flow and RTL of commit 8d3c0bb, on
-run 21's partition). It repairs slew, setup and register hold on the global
-route's parasitics, splits long clock leaves, and ends with a routed ECO
-stage that adds delay cells, swaps setup paths to SLVT and chains repeaters
-on the extracted wires. Judged by sign-off's slack, clocks, electrical and
-routing checks alone, it passes clocks (port skew 30.4 ps, clock-pin slew
-56.7 ps) and misses setup by 15.6 ps on 38 endpoints, hold by 45.8 ps on 40
-endpoints, the slew limit on 10 pins, and the router's check by one M3
-spacing marker. LVS, equivalence, structure, placement and grid pass on run
-30 too. DRC and the other checks were last run whole on run 24, where they
-passed, and its static drop failed there (3.97% against 1.0%).
+The best judged top is run 36, the committed flow from the floorplan on run
+21's partition (flow of commit 9bf4562, RTL of 7204c4e). Its second whole
+sign-off run gives SIGNOFF OPEN: 27 checks pass, the static drop (0.75% on
+VDD, 0.76% on VSS), routing, DRC, LVS, clocks, levels and the mutants among
+them, and it is open only on slack (setup -43.8 ps at SS on 25 endpoints,
+hold -19.2 ps at FF on 204), electrical (95 pins over the slew limit at SS)
+and its record row. Both slack misses came from clock skew inside the top's
+register tree: the tree builder had left its branch buffers on the strip's
+south edge, away from their loads, and its registers spread from 517 to
+657 ps at SS. The slew misses came from buffers that the routed ECO stage
+had sized up.
 
-Three changes since run 30 are built into run 36, the committed flow from
-the floorplan on run 21's partition (flow of commit 9bf4562, RTL of
-7204c4e). Its router ended the ECO stage with no marker. Its
-second whole sign-off run gives SIGNOFF OPEN: 27 checks pass, the static
-drop (0.75% on VDD, 0.76% on VSS), routing, DRC, LVS, clocks, levels and
-the mutants among them, and it is open only on slack (setup -43.8 ps at SS
-on 25 endpoints, hold -19.2 ps at FF on 204), electrical (95 pins over the
-slew limit at SS, worst 485.5 ps) and its record row. Its first whole run
-had also failed levels, because the partition's sign-off report predated
-the arbiter change of commit 7204c4e, and two pending rows that it cleared.
-The changes are these:
-
-* The top grid puts six M7 straps of each net around every partition's pin
-  midpoint and runs its M5 straps at 2.7 um. On copies of run 30, under a
-  feed model of a via stack on every M7 strap below a 21.6 um M8 mesh, the
-  drop check passed at 0.745% on VDD and 0.756% on VSS (run 33).
-* The partition's Liberty views hold every input to a 150 ps slew, since
-  their scalar arcs hid how a slow edge slows the partition's input hold
-  cells (flat timing on run 30: -143.7 ps behind a 575 ps edge).
-* The routed ECO stage puts each delay cell on the first pin of the hold
-  path with setup room, sizes weak buffers on setup paths, routes marker
-  nets again or moves the cell beside a supply marker, and routes again the
-  nets of every cell beside a changed one.
-
-A second ECO round on run 30 that also moved clock buffers to their loads'
-centre (run 34) made timing worse (setup -62.0 ps, hold -61.0 ps), so that
-move was taken out again. Every open item stands in `signoff/pending` with
-its figure.
+Run 37 rebuilt run 36 from the clock tree on with the committed flow of
+commit a28ea70. The tree's branch buffers now stand at the centre of their
+loads, the class table's and the east column's trees are balanced to it,
+and the trunk and `clk_ctl` are balanced as they will read once routed
+(specification section 5). On the placement estimate the spread of the
+top's registers fell from 108 to 63 ps at SS. The routed ECO stage no
+longer sizes buffers up and runs repair_design on the extracted wires. The first apply of its ECO round let repair_design use delay cells as long-wire buffers (setup -225.9 ps and 264 slew pins in the flow's own final report). With the stage fixed, the second apply's final report reads setup -134.8 ps (17 endpoints), hold -27.3 ps, 189 pins over the slew limit and 0 over the load limit. Run 37 has no sign-off run yet.
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
@@ -126,27 +105,21 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's setup (-43.8 ps on 25 endpoints) and hold (-19.2 ps on 204) and
-95 slew pins in run 36's whole run (SIGNOFF OPEN) and its record row; flat timing on run 36 (setup -51.3 ps on 256 endpoints,
-hold -19.2 ps; run 30 had -143.7 ps behind the slow partition inputs) and
+the top's slack, slew and record row (run 36's whole run, SIGNOFF OPEN:
+setup -43.8 ps on 25 endpoints, hold -19.2 ps on 204, 95 slew pins) and run 37's flow report (setup -134.8 ps, hold -27.3 ps, 189 slew pins), which has no sign-off run yet;
+flat timing on run 36 (setup -51.3 ps on 256 endpoints, hold -19.2 ps) and
 the targets check on run 36 (the partitions' register mean 45.4 to 56.2 ps
 after the top's at SS, `clk_ctl` 50.9 ps early at FF, limit 30 ps; the
-partition clock pins' spread now passes at 10.8 ps). The routed ECO chooses each change on the
-timing before the round, one at a time. Run 36's worst setup path ends in
-one of its delay cells (HB2xp67 at `u_fill_bus.east_ops[159]`), whose pin
-had the slow corner's setup slack for it when chosen, and 95 slew pins
-followed the buffers it sized up, so the round needs a check of its changes
-together. The final top must be built again on the new grid and on final
-partition views with the input slew limit, then go through the routed ECO
-and a whole sign-off run. The hand-off views of both revisions were not
-gathered; the top's LEF and its Liberty views at three corners were
-written from run 36 by the steps of `top-abstract`, and the final
-partition's views were written again with the input slew limit. The clock buffers that the tree builder leaves to
-one side of their leaves (up to 60 ps late at FF under
-`clkbuf_5_17_0_clk_regs`) need a fix before repair. The top's own logic is
-81% over its planned cell count. The partition level's nine surviving
-mutants were not examined (run 06). `make signoff` and `make handoff` are
-written but were never run whole from a clean checkout.
+partition clock pins' spread passes at 10.8 ps), neither run on run 37. The
+routed ECO still chooses each change on the timing before the round, one at
+a time. The final top must be built again on the new grid, the new clock
+tree and final partition views with the input slew limit, then go through
+the routed ECO and a whole sign-off run. The hand-off views of both
+revisions were not gathered; the top's LEF and its Liberty views at three
+corners were written from run 36 by the steps of `top-abstract`. The top's
+own logic is 81% over its planned cell count. The partition level's nine
+surviving mutants were not examined (run 06). `make signoff` and
+`make handoff` are written but were never run whole from a clean checkout.
 
 ## Use
 
