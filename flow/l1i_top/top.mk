@@ -61,7 +61,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
   $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl $(TOP_HOOKS)/hold_eco.tcl \
-  $(TOP_HOOKS)/repeaters.tcl,))
+  $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/repeaters.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -89,12 +89,18 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	    RUN_LOG_NAME_STEM=5_4_slew_eco
 	SLEW_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
-	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_6_route_eco
-	for try in 1 2 3; do \
-	  HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$$try && break; \
-	  [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
+	for round in $$(seq 1 $(HOLD_ECO_ROUNDS)); do \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_6_route_eco_$$round || exit 1; \
+	  for try in 1 2 3; do \
+	    HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	      RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$${round}_$$try && break; \
+	    [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
+	  done; \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_8_twin_eco_$$round || exit 1; \
+	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$$round || exit 1; \
 	done
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
