@@ -216,11 +216,6 @@ export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
 export HOLD_ECO_MARGIN       = 5
 export HOLD_ECO_SLEW_MARGIN  = 10
-
-# Each ECO round routes its changes again, and the nets that come back
-# longer are met by SLVT twins after it (twin_eco.tcl). A second round
-# takes the hold misses that the first round's routing left.
-export HOLD_ECO_ROUNDS       = 2
 export TWIN_ECO_HOLD_PS      = 10
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 

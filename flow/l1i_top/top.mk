@@ -83,13 +83,18 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_PLACED)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
 
+# Each ECO round routes its changes again, and the nets that come back
+# longer are met by SLVT twins after it (twin_eco.tcl). The second round
+# takes the hold misses that the first round's routing left.
+TOP_ECO_ROUNDS = 2
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_slew_eco
 	SLEW_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
-	for round in $$(seq 1 $(HOLD_ECO_ROUNDS)); do \
+	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_route_eco_$$round || exit 1; \
 	  for try in 1 2 3; do \
