@@ -61,7 +61,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
   $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl $(TOP_HOOKS)/hold_eco.tcl \
-  $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/repeaters.tcl,))
+  $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/trunk_trim.tcl $(TOP_HOOKS)/repeaters.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -83,9 +83,10 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_PLACED)
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
 
-# Each ECO round routes its changes again, and the nets that come back
-# longer are met by SLVT twins after it (twin_eco.tcl). The second round
-# takes the hold misses that the first round's routing left.
+# Each ECO round routes its changes again. The routed trunk is trimmed to
+# balance after it (trunk_trim.tcl), and the nets that come back longer are
+# met by SLVT twins (twin_eco.tcl). The second round takes the hold misses
+# that the first round's routing left.
 TOP_ECO_ROUNDS = 2
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
@@ -102,6 +103,12 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	      RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$${round}_$$try && break; \
 	    [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
 	  done; \
+	  for corner in slow fast; do \
+	    TRUNK_TRIM_CORNER=$$corner $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=$$corner run \
+	      RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_$${corner}_$$round || exit 1; \
+	  done; \
+	  TRUNK_TRIM_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_swap_$$round || exit 1; \
 	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_8_twin_eco_$$round || exit 1; \
 	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \

@@ -113,5 +113,5 @@ report_check_types -max_slew -max_capacitance -violators
 utl::info FLW 995 "$swapped of [dict size $candidates] cells swapped to SLVT, $held kept for hold;\
     before: $before; after: [timing_line]"
 if {[sta::worst_slack_cmd min] < 0 && [sta::worst_slack_cmd min] < $hold_before} {
-    utl::error FLW 996 "The twins broke hold."
+    utl::error FLW 1004 "The twins broke hold."
 }

@@ -1,0 +1,223 @@
+# ============================================================================
+# trunk_trim.tcl  Threshold swaps on the routed partition clock trunk
+# ============================================================================
+
+# The trunk's legs are balanced as wire of equal length, but once routed
+# they differ. On run 37 the leg from the root to the west half read 64 ps
+# and the one to the east half 82 ps at SS after the detailed route, and 66
+# and 93 ps after the ECO round, so the eight partition clock pins spread 34
+# ps at SS against a limit of 15 ps. The clk_ctl registers read 39.6 ps
+# before the clk registers at FF (limit 30 ps) and 1.4 ps at SS, since a
+# chain of buffers scales more between the corners than the wire-heavy
+# register tree. Trunk buffers, taps and the buffers of clk_ctl's delay chain
+# take their RVT, LVT or SLVT variant here, which keeps every footprint, pin
+# and wire. A session for each corner (TRUNK_TRIM_CORNER, with CORNERS set
+# to that corner alone) reads how each swap moves the clock arrivals on the
+# extracted wires of a read-only database. With both corners loaded, the
+# fast corner's means read up to 10 ps earlier than in a session of its own,
+# as sign-off and the targets check run it (run 37). A last session
+# (TRUNK_TRIM_APPLY) chooses the swaps from both tables and makes them.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set trim_list $::env(RESULTS_DIR)/5_8_trunk_trim.txt
+set corners {slow fast}
+
+# ----------------------------------------------------------------------------
+# Choice and swaps
+# ----------------------------------------------------------------------------
+# Each table holds, for one corner, the eight partition clock pins' arrivals
+# with the partition insertion delay added, the mean of the top's clk
+# registers and that of the clk_ctl registers, first as routed and then for
+# each single swap. Swaps are taken to add up.
+if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
+    set base [dict create]
+    set moves [dict create]
+    foreach corner $corners {
+        set handle [open $::env(RESULTS_DIR)/5_8_trunk_trim_$corner.txt]
+        foreach line [split [string trim [read $handle]] "\n"] {
+            lassign $line name master values
+            if {$name eq "routed"} {
+                dict set base $corner $values
+            } else {
+                dict set moves $name $master $corner $values
+            }
+        }
+        close $handle
+    }
+    set chain_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_ctl_delay* [$inst getName]]} {
+            lappend chain_cells [$inst getName]
+        }
+    }
+    set chain_cells [lsort -dictionary $chain_cells]
+
+    # Sum over both corners of the pins' spread and of how far the spread,
+    # the partitions' register mean and the clk_ctl register mean stray
+    # beyond 12, 25 and 25 ps, four times over (ps)
+    proc trim_cost {state} {
+        upvar #0 base base moves moves corners corners
+        set cost 0.0
+        set report {}
+        foreach corner $corners {
+            set values [dict get $base $corner]
+            dict for {name master} $state {
+                set count 1
+                if {[string is integer -strict [lindex $master 1]]} {
+                    lassign $master master count
+                }
+                if {![dict exists $moves $name $master]} continue
+                set delta [dict get $moves $name $master $corner]
+                set routed [dict get $base $corner]
+                set values [lmap value $values after $delta before $routed {
+                    expr {$value + $count * ($after - $before)}
+                }]
+            }
+            set pins [lrange $values 0 7]
+            lassign [lrange $values 8 9] top control
+            set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+            set worst 0.0
+            foreach pin $pins {
+                if {abs($pin - $top) > abs($worst)} {
+                    set worst [expr {$pin - $top}]
+                }
+            }
+            set ctl [expr {$control - $top}]
+            set cost [expr {$cost + $spread + 4 * max(0.0, $spread - 12) \
+                + 4 * max(0.0, abs($worst) - 25) + 4 * max(0.0, abs($ctl) - 25)}]
+            lappend report [format "%s spread %.1f ps, partitions' registers up to %+.1f ps and\
+                clk_ctl's %+.1f ps from the top's" $corner $spread $worst $ctl]
+        }
+        return [list $cost [join $report "; "]]
+    }
+
+    # Greedy choice
+    # The state maps each swapped trunk cell to its master, and the chain's
+    # first buffer to a master and how many of the chain take it. Each step
+    # takes the one change that lowers the cost most, until none lowers it
+    # by 0.5 ps.
+    set state [dict create]
+    lassign [trim_cost $state] cost before
+    while {1} {
+        set best_cost $cost
+        set best ""
+        dict for {name options} $moves {
+            dict for {master values} $options {
+                set trials {}
+                if {$name in $chain_cells} {
+                    set count 0
+                    if {[dict exists $state $name] && [lindex [dict get $state $name] 0] eq $master} {
+                        set count [lindex [dict get $state $name] 1]
+                    }
+                    foreach next [list [expr {$count + 1}] [expr {$count - 1}]] {
+                        if {$next < 0 || $next > [llength $chain_cells]} continue
+                        set trial [dict remove $state $name]
+                        if {$next > 0} {
+                            dict set trial $name [list $master $next]
+                        }
+                        lappend trials $trial
+                    }
+                } else {
+                    lappend trials [dict replace $state $name $master] [dict remove $state $name]
+                }
+                foreach trial $trials {
+                    set trial_cost [lindex [trim_cost $trial] 0]
+                    if {$trial_cost < $best_cost - 0.5} {
+                        set best_cost $trial_cost
+                        set best $trial
+                    }
+                }
+            }
+        }
+        if {$best eq ""} break
+        set state $best
+        set cost $best_cost
+    }
+
+    # Swaps
+    set handle [open $trim_list w]
+    set swapped 0
+    dict for {name master} $state {
+        set names [list $name]
+        if {$name in $chain_cells} {
+            lassign $master master count
+            set names [lrange $chain_cells 0 [expr {$count - 1}]]
+        }
+        foreach cell_name $names {
+            [[ord::get_db_block] findInst $cell_name] swapMaster [[ord::get_db] findMaster $master]
+            puts $handle [list $cell_name $master]
+            utl::info FLW 1007 "$cell_name to $master"
+            incr swapped
+        }
+    }
+    close $handle
+    utl::info FLW 1008 "$swapped trunk cells swapped, expected from the tables:\
+        before: $before; after: [lindex [trim_cost $state] 1]"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Table of one corner
+# ----------------------------------------------------------------------------
+set corner $::env(TRUNK_TRIM_CORNER)
+if {$::env(CORNERS) ne $corner} {
+    utl::error FLW 1005 "The $corner table needs a session with CORNERS=$corner alone."
+}
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_trim_$corner.spef
+read_spef $::env(RESULTS_DIR)/5_route_trim_$corner.spef
+
+set handle [open $::env(PARTITION_DIR)/clock_insertion_$corner.txt]
+regexp {mean ([0-9.]+)} [read $handle] -> insertion
+close $handle
+
+set partition_pins {}
+foreach inst [get_cells -filter "ref_name == l1i_partition"] {
+    lappend partition_pins [get_full_name $inst]/clk
+}
+set partition_pins [lsort -dictionary $partition_pins]
+if {[llength $partition_pins] != 8} {
+    utl::error FLW 1006 "Expected eight partition clock pins, found [llength $partition_pins]."
+}
+
+# Arrivals in ps: partition registers (pin plus insertion), top, clk_ctl
+proc arrivals {} {
+    upvar #0 partition_pins pins insertion insertion corner corner
+    sta::worst_slack_cmd max
+    set values {}
+    foreach name $pins {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+        lappend values [format %.2f [expr {[dict get $arrival clk $corner] * 1e12 + $insertion}]]
+    }
+    foreach clock {clk clk_ctl} {
+        lappend values [format %.2f [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] $corner] * 1e12}]]
+    }
+    return $values
+}
+
+# Candidates: the halves, pairs and taps, and the first buffer of the chain
+set candidates [get_cells {clk_trunk_half* clk_trunk_pair* clk_tap*}]
+set chain_cells {}
+foreach cell [get_cells clk_ctl_delay*] {
+    lappend chain_cells [get_full_name $cell]
+}
+lappend candidates [get_cells [lindex [lsort -dictionary $chain_cells] 0]]
+
+set handle [open $::env(RESULTS_DIR)/5_8_trunk_trim_$corner.txt w]
+puts $handle [list routed {} [arrivals]]
+foreach cell $candidates {
+    set master [get_property $cell ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} continue
+    foreach other {R L SL} {
+        if {$other eq $flavour || [get_lib_cells -quiet */$stem$other] eq ""} continue
+        replace_cell $cell $stem$other
+        puts $handle [list [[sta::sta_to_db_inst $cell] getName] $stem$other [arrivals]]
+        replace_cell $cell $master
+    }
+}
+close $handle
+utl::info FLW 1009 "$corner table of [llength $candidates] trunk cells written"
