@@ -214,8 +214,10 @@ export CLOCK_NDR_MIN_SPAN    = 80
 export TRUNK_GCELL           = 0.57
 export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
+
 export HOLD_ECO_MARGIN       = 5
 export HOLD_ECO_SLEW_MARGIN  = 10
+export HOLD_ECO_SIZE_SLEW_PS = 240
 export TWIN_ECO_HOLD_PS      = 10
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 

@@ -11,27 +11,31 @@
 # extraction read back as SPEF, and a second one (HOLD_ECO_APPLY) makes them,
 # places the new cells with every other cell fixed, and routes what changed.
 # The router leaves the routed nets alone in its first passes.
+# The hold misses are found first in a session of the fast corner alone
+# (HOLD_ECO_MISSES, with CORNERS=fast), as sign-off times it. With both
+# corners loaded, FF hold read 10 ps better than sign-off's (run 38: -9.8
+# against -20.2 ps), since the trees' arrivals at FF differ between the two
+# kinds of session. The choosing session then reads the slow corner alone.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set cell_list $::env(RESULTS_DIR)/5_6_hold_eco.txt
+set miss_list $::env(RESULTS_DIR)/5_6_hold_misses.txt
 set block [ord::get_db_block]
 
-if {![info exists ::env(HOLD_ECO_APPLY)]} {
+if {[info exists ::env(HOLD_ECO_MISSES)]} {
+    if {$::env(CORNERS) ne "fast"} {
+        utl::error FLW 1010 "The hold misses need a session with CORNERS=fast alone."
+    }
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_route_hold.spef
     read_spef $::env(RESULTS_DIR)/5_route_hold.spef
 
-    # HB1xp67 adds about 9 ps at FF and 25 at SS, HB2xp67 18 and 50, HB4xp67
-    # 50 and 150. The smallest cell that covers the miss is taken while the
-    # setup slack at SS keeps 30 ps after it. Where the endpoint has no such
-    # slack, the cell goes on the first pin back along the miss's path that
-    # has it, since a short path often shares only its last gates with the
-    # long ones (the class table's reads into the fill bus, run 30).
-    # Names first: a path object is void after the next search
-    set misses {}
-    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
+    # Each miss with the input pins of its path, from the endpoint back
+    set handle [open $miss_list w]
+    set count 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 \
         -endpoint_path_count 1 -slack_max $::env(HOLD_ECO_MARGIN)] {
         set endpoint [get_property $path endpoint]
         if {[get_property $endpoint is_port]} continue
@@ -43,8 +47,34 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
             if {[get_property [get_cells -of_objects $pin] is_macro]} continue
             lappend pins [get_full_name $pin]
         }
-        lappend misses [get_full_name $endpoint] [get_property $path slack] $pins
+        puts $handle [list [get_full_name $endpoint] [get_property $path slack] $pins]
+        incr count
     }
+    close $handle
+    utl::info FLW 1011 "$count hold misses within $::env(HOLD_ECO_MARGIN) ps at FF,\
+        worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+    exit
+}
+
+if {![info exists ::env(HOLD_ECO_APPLY)]} {
+    if {$::env(CORNERS) ne "slow"} {
+        utl::error FLW 1012 "The ECO's choice needs a session with CORNERS=slow alone."
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $::env(RESULTS_DIR)/5_route_hold.spef
+
+    # HB1xp67 adds about 9 ps at FF and 25 at SS, HB2xp67 18 and 50, HB4xp67
+    # 50 and 150. The smallest cell that covers the miss is taken while the
+    # setup slack at SS keeps 30 ps after it. Where the endpoint has no such
+    # slack, the cell goes on the first pin back along the miss's path that
+    # has it, since a short path often shares only its last gates with the
+    # long ones (the class table's reads into the fill bus, run 30).
+    set misses {}
+    set handle [open $miss_list]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        lappend misses {*}$line
+    }
+    close $handle
 
     set handle [open $cell_list w]
     set chosen 0
@@ -93,6 +123,93 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     }
     dict for {name twin} $twins {
         puts $handle [list swap $name $twin]
+    }
+
+    # Nets over the slew limit
+    # A net that an earlier round routed again can come back much longer in
+    # the east column (run 38: place15928, a BUFx3 with 31 loads, 610 ps at
+    # SS). Its driver takes the smallest larger size of its family that
+    # brings every load under HOLD_ECO_SIZE_SLEW_PS on the extracted wires.
+    # Where no size does, the wire's own delay dominates, and the net is
+    # routed again instead.
+    set size_limit [sta::time_sta_ui [expr {$::env(HOLD_ECO_SIZE_SLEW_PS) * 1e-12}]]
+    set slew_limit [sta::time_sta_ui [expr {$::env(SLEW_ECO_LIMIT_PS) * 1e-12}]]
+    proc worst_load_slew {net} {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        return $worst
+    }
+    set sizes {}
+    set long_nets {}
+    foreach net [get_nets -hierarchical *] {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [get_property $driver clocks] ne ""} continue
+        if {[worst_load_slew $net] <= $slew_limit} continue
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell is_macro]} continue
+        set master [get_property $cell ref_name]
+        if {![regexp {^([A-Za-z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family flavour]} continue
+        set area [get_property [lindex [get_lib_cells */$master] 0] area]
+        set larger {}
+        foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
+            set name [get_name $lib_cell]
+            set barred 0
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred && [get_property $lib_cell area] > $area} {
+                dict set larger $name [get_property $lib_cell area]
+            }
+        }
+        set size ""
+        foreach {name cell_area} [lsort -real -stride 2 -index 1 $larger] {
+            replace_cell $cell $name
+            if {[worst_load_slew $net] <= $size_limit} {
+                set size $name
+                break
+            }
+        }
+        if {$size eq ""} {
+            replace_cell $cell $master
+            lappend long_nets [[sta::sta_to_db_net $net] getName]
+        } else {
+            lappend sizes [list [[sta::sta_to_db_inst $cell] getName] $size]
+        }
+    }
+    foreach size $sizes {
+        puts $handle [list size {*}$size]
+    }
+    foreach net_name $long_nets {
+        puts $handle [list reroute $net_name]
+    }
+
+    # Nets that the extraction finds open
+    # A clock leaf came out of a round open at one register's clock pin (run
+    # 38, the leaf of u_predecode.g_class[107], found by sign-off's routing
+    # and LVS checks), which the router did not report. Every net with a
+    # partly annotated driver is routed again.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    set open_nets {}
+    set partial 0
+    foreach line [split $annotation "\n"] {
+        if {[string match "Found * partially unannotated drivers." $line]} {
+            set partial 1
+        } elseif {[string match "Found *" $line]} {
+            set partial 0
+        } elseif {$partial && [regexp {^ (\S+)$} $line -> pin_name]} {
+            set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+            lappend open_nets [$net getName]
+            puts $handle [list reroute [$net getName]]
+        }
     }
 
     # Partition outputs still over the slew limit
@@ -158,7 +275,9 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
 
     close $handle
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins,\
-        $chains repeater chains, [llength $reroutes] nets with markers and\
+        [llength $sizes] drivers sized up, [llength $long_nets] long nets, [llength $open_nets] open nets,\
+        $chains repeater chains,\
+        [llength $reroutes] nets with markers and\
         [llength $nudges] cells beside supply markers chosen"
     exit
 }
@@ -203,6 +322,18 @@ foreach line [split [read $handle] "\n"] {
         swap {
             lassign $line kind name twin
             [sta::sta_to_db_inst [get_cells $name]] swapMaster [[ord::get_db] findMaster $twin]
+            incr swapped
+        }
+        size {
+            lassign $line kind name master
+            set inst [$block findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setPlacementStatus PLACED
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                    lappend changed [$term getNet]
+                }
+            }
             incr swapped
         }
         reroute {

@@ -96,7 +96,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	SLEW_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
+	  HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_$$round || exit 1; \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_route_eco_$$round || exit 1; \
 	  for try in 1 2 3; do \
 	    HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
