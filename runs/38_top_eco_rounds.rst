@@ -103,3 +103,49 @@ none over the load limit. The slew pins sit on 15 nets in the class table's
 and fill bus's block, among them ``place15928`` (BUFx3, 31 loads, 610 ps)
 and two class table registers with seven loads each (up to 511 ps), all
 nets that came back longer from a round's routing.
+
+A whole sign-off run (``--record``) gave SIGNOFF FAIL with 23 checks
+passed::
+
+    SIGNOFF FAIL l1i_top (not signed off): 23 passed; failed: routing, lvs,
+    parasitics, clocks, record; open: slack, electrical
+
+=============================  ====================================  ====================================
+Check                          run 36                                run 38
+=============================  ====================================  ====================================
+setup, SS                      -43.8 ps on 25 endpoints              +2.4 ps, passes
+hold, FF                       -19.2 ps on 204 endpoints             -20.2 ps on 32 endpoints
+hold, SS and TT                passes                                -0.5 ps on 1 endpoint
+slew, SS                       95 pins                               143 pins, worst 609.9 ps
+routing, LVS, parasitics       pass                                  one clock leaf open
+clocks                         pass                                  port skew 69.9 ps at SS on 6 of 421
+                                                                     port registers (limit 50 ps), one
+                                                                     clock pin at 61.1 ps at TT (60 ps)
+static drop                    0.75% and 0.76%                       0.75% and 0.76%
+DRC                            passes                                passes
+=============================  ====================================  ====================================
+
+The worst hold path at FF runs from the input ``up_launch_count[7]`` into
+``u_upload_table.launch_span_1[9]``, an east column register that the
+fast corner clocks at 459.5 ps, 75.5 ps after the register that the port's
+budget is counted from (384.0 ps). The flow's own report had put the worst hold at
+-9.8 ps, because its session loads both corners (see Cause). The open net
+is the leaf ``clknet_1_0__leaf_u_predecode.g_class[107].entry_clk``: its
+wire at ``u_predecode.g_class[107].entry_class[5]`` no longer reaches the
+rest of the net. That register got its SLVT twin in the twins after round
+1, and round 2's routing then changed the wires around it; the router
+reported no marker there. The late port registers are the L2 response
+registers ``u_predecode.beat_tag``, 70 ps after the register mean.
+
+The targets check passes the partition clock pins' spread (9.9 ps at SS,
+13.8 ps at FF), the partitions' register mean (-8.8 to +1.1 ps at SS, -16.0
+to -2.2 ps at FF) and ``clk_ctl`` at SS (+19.9 ps), and fails ``clk_ctl`` at
+FF (-33.9 ps). Flat timing fails: setup -22.8 ps at SS on 121 endpoints and
+hold -27.5 ps at FF on 131 endpoints in mode ``func``, hold -21.6 ps at FF
+in mode ``shift``, and it names the open leaf as a net without parasitics.
+
+The ECO stage now finds the hold misses in a session of the fast corner
+alone and chooses in one of the slow corner alone, sizes up the driver of
+a net over the slew limit where a size brings it under 240 ps, routes the
+others again, and routes again every net that the extraction finds open.
+Run 39 takes these changes as a third round on run 38's routed database.

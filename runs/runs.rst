@@ -51,6 +51,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 36   l1i_top        7204c4e       GDS, whole run     -43.8      -263        -19.2     0         0 (0)  6,655 um2
 37   l1i_top        7204c4e       routed ECO (a)     -225.9     -2,051      -26.2     0         (0)    .
 37   l1i_top        7204c4e       routed ECO (b)     -134.8     -494        -27.3     0         (0)    .
+38   l1i_top        7204c4e       GDS, whole run     +2.4       0           -20.2     0         0 (0)  6,830 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -97,6 +98,9 @@ is ``l1i_top_routed.png``. Run 37 is run 36 again from the clock tree on,
 with the register tree centred on its loads; its rows are the flow's own
 final report, not sign-off's, for the first apply of its ECO round (a),
 whose repair_design used delay cells as buffers, and for the second (b).
+Run 38 continues run 37's routed database with twins after its round, a
+second round, the trunk trim and twins again, judged by a whole sign-off
+run that failed on one open clock leaf and on port skew.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
