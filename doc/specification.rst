@@ -636,6 +636,19 @@ Partitions' register mean against the top's ``clk``        +34 ps    +22 ps
 ``clk_ctl`` register mean against the top's ``clk``        -30 ps    -32 ps
 =========================================================  ========  ========
 
+The trunk's two legs from the root to its halves are not routed alike.
+On run 37 they read 64 and 82 ps at SS after the detailed route, and the
+west partitions' pins were early. After each routed ECO round, the half,
+pair and tap buffers and the buffers of the ``clk_ctl`` delay chain are
+therefore trimmed by threshold swaps (RVT, LVT or SLVT), which keep every
+footprint and wire. The swaps are chosen from one table for each corner,
+read in a session of that corner alone, as sign-off times it. A chain
+buffer swapped to RVT adds about 8 ps at SS and 3 ps at FF, which widens
+the gap between the corners, so on run 38 the ``clk_ctl`` mean ended
++19.9 ps from the ``clk`` mean at SS and -33.9 ps at FF. Wire in the chain,
+which scales less between the corners, would close that gap, and is not
+built.
+
 The filter banks hang on the register tree about 50 ps ahead of the
 registers, for their hold requirement, as the partition's banks do.
 
