@@ -219,6 +219,7 @@ export HOLD_ECO_MARGIN       = 5
 export HOLD_ECO_SLEW_MARGIN  = 10
 export HOLD_ECO_SIZE_SLEW_PS = 240
 export TWIN_ECO_HOLD_PS      = 10
+export PORT_TRIM_PS          = 35
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 
 # The stock repair at global route is replaced by post_grt.tcl. The trunk's

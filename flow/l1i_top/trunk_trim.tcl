@@ -44,6 +44,13 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
         }
         close $handle
     }
+    dict for {name options} $moves {
+        dict for {master values} $options {
+            if {[dict size $values] != [llength $corners]} {
+                dict unset moves $name $master
+            }
+        }
+    }
     set chain_cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match clk_ctl_delay* [$inst getName]]} {
@@ -53,8 +60,9 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
     set chain_cells [lsort -dictionary $chain_cells]
 
     # Sum over both corners of the pins' spread and of how far the spread,
-    # the partitions' register mean and the clk_ctl register mean stray
-    # beyond 12, 25 and 25 ps, four times over (ps)
+    # the partitions' register mean, the clk_ctl register mean and the
+    # followed port registers stray beyond 12, 25, 25 and 45 ps, four times
+    # over (ps)
     proc trim_cost {state} {
         upvar #0 base base moves moves corners corners
         set cost 0.0
@@ -83,10 +91,18 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
                 }
             }
             set ctl [expr {$control - $top}]
+            set port 0.0
+            foreach arrival [lrange $values 10 end] {
+                if {abs($arrival - $top) > abs($port)} {
+                    set port [expr {$arrival - $top}]
+                }
+            }
             set cost [expr {$cost + $spread + 4 * max(0.0, $spread - 12) \
-                + 4 * max(0.0, abs($worst) - 25) + 4 * max(0.0, abs($ctl) - 25)}]
-            lappend report [format "%s spread %.1f ps, partitions' registers up to %+.1f ps and\
-                clk_ctl's %+.1f ps from the top's" $corner $spread $worst $ctl]
+                + 4 * max(0.0, abs($worst) - 25) + 4 * max(0.0, abs($ctl) - 25) \
+                + 4 * max(0.0, abs($port) - 45)}]
+            lappend report [format "%s spread %.1f ps, partitions' registers up to %+.1f ps,\
+                clk_ctl's %+.1f ps and port registers up to %+.1f ps from the top's" \
+                $corner $spread $worst $ctl $port]
         }
         return [list $cost [join $report "; "]]
     }
@@ -184,23 +200,87 @@ if {[llength $partition_pins] != 8} {
     utl::error FLW 1006 "Expected eight partition clock pins, found [llength $partition_pins]."
 }
 
-# Arrivals in ps: partition registers (pin plus insertion), top, clk_ctl
+proc clock_arrival_ps {name} {
+    upvar #0 corner corner
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
+    return [expr {[dict get $arrival clk $corner] * 1e12}]
+}
+
+# Registers on port paths
+# Sign-off holds the registers at the ends of port paths within 50 ps of
+# the clk mean. On run 38 the L2 response registers u_predecode.beat_tag
+# read up to 70 ps late, on two level-5 branches of the register tree. The
+# ones more than PORT_TRIM_PS from the mean are followed here, and their
+# leaf buffers and the leaves' drivers become candidates.
+sta::worst_slack_cmd max
+set top_mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
+set port_registers {}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match {rst_*} [get_name $port]] && [get_name $port] ni {scan_en test_mode}} {
+        lappend data_inputs $port
+    }
+}
+# Ends first: a path object is void after the next search
+set ends {}
+foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path startpoint]]
+}
+foreach end [lsort -unique $ends] {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} continue
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    set name [get_full_name $clock_pin]
+    if {$name in $port_registers} continue
+    set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+    if {![dict exists $arrival clk $corner]} continue
+    if {abs([clock_arrival_ps $name] - $top_mean) > $::env(PORT_TRIM_PS)} {
+        lappend port_registers $name
+    }
+}
+set port_registers [lsort -dictionary $port_registers]
+
+# Arrivals in ps: partition registers (pin plus insertion), top, clk_ctl,
+# and the port registers that are followed
 proc arrivals {} {
-    upvar #0 partition_pins pins insertion insertion corner corner
+    upvar #0 partition_pins pins insertion insertion corner corner port_registers port_registers
     sta::worst_slack_cmd max
     set values {}
     foreach name $pins {
-        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
-        lappend values [format %.2f [expr {[dict get $arrival clk $corner] * 1e12 + $insertion}]]
+        lappend values [format %.2f [expr {[clock_arrival_ps $name] + $insertion}]]
     }
     foreach clock {clk clk_ctl} {
         lappend values [format %.2f [expr {[dict get [lindex [::clock_arrival::measure $clock] 2] $corner] * 1e12}]]
     }
+    foreach name $port_registers {
+        lappend values [format %.2f [clock_arrival_ps $name]]
+    }
     return $values
 }
 
-# Candidates: the halves, pairs and taps, and the first buffer of the chain
+# Candidates: the halves, pairs and taps, the first buffer of the chain,
+# and the leaves of the followed port registers with their drivers
 set candidates [get_cells {clk_trunk_half* clk_trunk_pair* clk_tap*}]
+set leaves {}
+foreach name $port_registers {
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name]] \
+        -filter "direction == output"]]
+    set branch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+        [get_pins [get_full_name $leaf]/A]] -filter "direction == output"]]
+    foreach cell [list $leaf $branch] {
+        if {[get_full_name $cell] ni $leaves && [string match clkbuf_* [get_full_name $cell]]} {
+            lappend leaves [get_full_name $cell]
+            lappend candidates $cell
+        }
+    }
+}
 set chain_cells {}
 foreach cell [get_cells clk_ctl_delay*] {
     lappend chain_cells [get_full_name $cell]
@@ -220,4 +300,5 @@ foreach cell $candidates {
     }
 }
 close $handle
-utl::info FLW 1009 "$corner table of [llength $candidates] trunk cells written"
+utl::info FLW 1009 "$corner table of [llength $candidates] clock cells written,\
+    [llength $port_registers] port registers followed: $port_registers"
