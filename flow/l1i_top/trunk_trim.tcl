@@ -60,9 +60,11 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
     set chain_cells [lsort -dictionary $chain_cells]
 
     # Sum over both corners of the pins' spread and of how far the spread,
-    # the partitions' register mean, the clk_ctl register mean and the
-    # followed port registers stray beyond 12, 25, 25 and 45 ps, four times
-    # over (ps)
+    # the partitions' register mean, the clk_ctl register mean and each
+    # followed port register stray beyond 12, 25, 25 and 45 ps, four times
+    # over (ps). Each port register counts on its own: with the worst alone,
+    # a swap of another register's leaf showed no gain, and run 39's search
+    # stopped at 51.9 ps.
     proc trim_cost {state} {
         upvar #0 base base moves moves corners corners
         set cost 0.0
@@ -92,14 +94,15 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
             }
             set ctl [expr {$control - $top}]
             set port 0.0
+            set excess 0.0
             foreach arrival [lrange $values 10 end] {
                 if {abs($arrival - $top) > abs($port)} {
                     set port [expr {$arrival - $top}]
                 }
+                set excess [expr {$excess + max(0.0, abs($arrival - $top) - 45)}]
             }
             set cost [expr {$cost + $spread + 4 * max(0.0, $spread - 12) \
-                + 4 * max(0.0, abs($worst) - 25) + 4 * max(0.0, abs($ctl) - 25) \
-                + 4 * max(0.0, abs($port) - 45)}]
+                + 4 * max(0.0, abs($worst) - 25) + 4 * max(0.0, abs($ctl) - 25) + 4 * $excess}]
             lappend report [format "%s spread %.1f ps, partitions' registers up to %+.1f ps,\
                 clk_ctl's %+.1f ps and port registers up to %+.1f ps from the top's" \
                 $corner $spread $worst $ctl $port]
