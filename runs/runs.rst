@@ -52,6 +52,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 37   l1i_top        7204c4e       routed ECO (a)     -225.9     -2,051      -26.2     0         (0)    .
 37   l1i_top        7204c4e       routed ECO (b)     -134.8     -494        -27.3     0         (0)    .
 38   l1i_top        7204c4e       GDS, whole run     +2.4       0           -20.2     0         0 (0)  6,830 um2
+39   l1i_top        7204c4e       GDS, whole run     +1.7       0           -13.2     0         0 (0)  6,835 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -100,7 +101,9 @@ final report, not sign-off's, for the first apply of its ECO round (a),
 whose repair_design used delay cells as buffers, and for the second (b).
 Run 38 continues run 37's routed database with twins after its round, a
 second round, the trunk trim and twins again, judged by a whole sign-off
-run that failed on one open clock leaf and on port skew.
+run that failed on one open clock leaf and on port skew. Run 39 gives
+run 38's routed database a third round, with the hold misses found at FF
+alone, and is judged by a whole sign-off run.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -18,25 +18,32 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The best judged top is run 36, the committed flow from the floorplan on run
-21's partition (flow of commit 9bf4562, RTL of 7204c4e). Its second whole
-sign-off run gives SIGNOFF OPEN: 27 checks pass, the static drop (0.75% on
-VDD, 0.76% on VSS), routing, DRC, LVS, clocks, levels and the mutants among
-them, and it is open only on slack (setup -43.8 ps at SS on 25 endpoints,
-hold -19.2 ps at FF on 204), electrical (95 pins over the slew limit at SS)
-and its record row. Both slack misses came from clock skew inside the top's
-register tree: the tree builder had left its branch buffers on the strip's
-south edge, away from their loads, and its registers spread from 517 to
-657 ps at SS. The slew misses came from buffers that the routed ECO stage
-had sized up.
+The best judged top is run 39: run 37's placement and centred clock tree,
+routed, then three rounds of the routed ECO stage with the trunk trim and
+SLVT twins after the last two (RTL of 7204c4e; the rounds ran the ECO
+stage of commits a28ea70, 47828a5 and 9e89ed5 in turn).
+Its whole sign-off run passes setup at every corner, the static drop
+(0.75% on VDD, 0.76% on VSS), DRC, levels and 23 checks in all, and leaves
+hold -13.2 ps at FF on 7 endpoints (upload inputs into the east column),
+114 pins over the slew limit at SS on the class table's nets, port skew of
+52.0 to 59.7 ps at the L2 response registers (limit 50 ps) and one clock
+pin at 61.2 ps at TT (limit 60 ps). One clock leaf is open at a register
+that got its SLVT twin in one round and had another net routed again in the
+next, so routing, LVS and parasitics fail on it. Run 36, the last top whose
+routing, LVS and clocks passed, missed setup by 43.8 ps on 25 endpoints and
+hold by 19.2 ps on 204.
 
-Run 37 rebuilt run 36 from the clock tree on with the committed flow of
-commit a28ea70. The tree's branch buffers now stand at the centre of their
-loads, the class table's and the east column's trees are balanced to it,
-and the trunk and `clk_ctl` are balanced as they will read once routed
-(specification section 5). On the placement estimate the spread of the
-top's registers fell from 108 to 63 ps at SS. The routed ECO stage no
-longer sizes buffers up and runs repair_design on the extracted wires. The first apply of its ECO round let repair_design use delay cells as long-wire buffers (setup -225.9 ps and 264 slew pins in the flow's own final report). With the stage fixed, the second apply's final report reads setup -134.8 ps (17 endpoints), hold -27.3 ps, 189 pins over the slew limit and 0 over the load limit. Run 37 has no sign-off run yet.
+Each round of the routed ECO stage routes its changed nets and their
+neighbours again, and some come back much longer in the crowded east column
+(run 37's round took setup from +13.4 to -134.8 ps at one fill bus
+register). SLVT twins after each round, which need no routing, took it back
+to +2.4 ps (run 38). The trunk's legs are routed unequally, so the
+partition clock pins spread 34 ps on run 37. A threshold trim of the trunk
+buffers, chosen from one table for each corner, brought the spread to 11.3
+ps at SS and 14.1 ps at FF (run 39). The flow's sessions that load both
+corners read the FF clock trees up to 10 ps off a session of the fast
+corner alone, as sign-off times it, so the hold misses are now found in a
+session of their own (specification section 5, runs 38 and 39).
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
@@ -56,28 +63,28 @@ limit, so the final top has to be built again on both.
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 36's whole
-run (flow of commit 9bf4562, RTL of 7204c4e) where they name it, from run
-30 (flow and RTL of commit 8d3c0bb) and from run 24's whole run (flow of
-commit b496701) for the rest,
-or the project's own checks (flat timing and targets on run 36's layout,
-the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
+7b72882, RTL of be906c8). The top figures are sign-off's from run 39's whole
+run (ECO stage of commit 9e89ed5 on run 37, RTL of 7204c4e) or run 36's
+(flow of commit 9bf4562) where they name it, from run 30 (flow and RTL of
+commit 8d3c0bb) and from run 24's whole run (flow of commit b496701) for
+the rest, or the project's own checks (flat timing and targets on run 39's
+layout, the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top -43.8 ps on 25 endpoints (run 36; run 30 -15.6 ps on 38); flat -51.3 ps on 256 endpoints (own check, run 36) | runs 21, 30, 36 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -19.2 ps on 204 endpoints (run 36; run 30 -45.8 ps on 40); flat -19.2 ps (own check, run 36) | runs 21, 30, 36 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 18.9 ps (SS, passes) and 50.9 ps (FF) before the `clk` register mean, limit 30 ps (own check) | run 36 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top passes at every corner (run 39; run 36 -43.8 ps on 25 endpoints); flat -22.4 ps on 123 endpoints (own check, run 39) | runs 21, 36, 39 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -13.2 ps on 7 endpoints (run 39; run 36 -19.2 ps on 204); flat -21.1 ps on 72 endpoints (own check, run 39) | runs 21, 36, 39 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.9 ps after (SS, passes) and 32.5 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 39 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
-| Port skew | 50 ps at port registers | partition passes; top passes (run 36; run 30 30.4 ps) | runs 21, 30, 36 |
+| Port skew | 50 ps at port registers | partition passes; top 52.0 ps at SS, 59.7 ps at FF on the L2 response registers (run 39; run 36 passes) | runs 21, 36, 39 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and router check clean on run 36 | runs 21, 36 |
-| SLVT share | at most 25% | partition 0.1%, top 2.9% | runs 21, 36 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (run 36; 3.97% and 4.02% on run 24's grid) | runs 21, 36 |
-| Slew, load | library limits | partition passes; top 95 pins over at SS after the routed ECO (run 36; run 30: 10) | runs 21, 36 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC clean, one clock leaf open in routing and LVS (run 39; run 36 clean) | runs 21, 36, 39 |
+| SLVT share | at most 25% | partition 0.1%, top 3.3% | runs 21, 39 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 and 39; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 39 |
+| Slew, load | library limits | partition passes; top 114 pins over at SS, worst 444.8 ps, and one clock pin 1.2 ps over at TT (run 39; run 36: 95) | runs 21, 36, 39 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -105,14 +112,18 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's slack, slew and record row (run 36's whole run, SIGNOFF OPEN:
-setup -43.8 ps on 25 endpoints, hold -19.2 ps on 204, 95 slew pins) and run 37's flow report (setup -134.8 ps, hold -27.3 ps, 189 slew pins), which has no sign-off run yet;
-flat timing on run 36 (setup -51.3 ps on 256 endpoints, hold -19.2 ps) and
-the targets check on run 36 (the partitions' register mean 45.4 to 56.2 ps
-after the top's at SS, `clk_ctl` 50.9 ps early at FF, limit 30 ps; the
-partition clock pins' spread passes at 10.8 ps), neither run on run 37. The
+the top's hold (-13.2 ps at FF on 7 endpoints), slew (114 pins), clocks
+(port skew 52.0 to 59.7 ps at the L2 response registers, one clock pin
+1.2 ps over at TT) and the open clock leaf under routing, LVS and
+parasitics (run 39's whole run, SIGNOFF FAIL with 23 checks passed); flat
+timing on run 39 (setup -22.4 ps on 123 endpoints at the partitions' fill
+data inputs, hold -21.1 ps); and `clk_ctl` at FF in the targets check
+(-32.5 ps, limit 30 ps), which threshold swaps cannot close because the
+delay chain scales more between the corners than the register tree. The
 routed ECO still chooses each change on the timing before the round, one at
-a time. The final top must be built again on the new grid, the new clock
+a time, and its routing of neighbours' nets lengthens some of them. The
+register tree's level-5 branches 18 and 19 read about 60 ps after the mean
+once routed, which the clock tree step does not yet foresee. The final top must be built again on the new grid, the new clock
 tree and final partition views with the input slew limit, then go through
 the routed ECO and a whole sign-off run. The hand-off views of both
 revisions were not gathered; the top's LEF and its Liberty views at three
