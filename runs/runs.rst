@@ -94,8 +94,7 @@ the partitions on copies of run 30 for the static drop, and has no row. Run
 buffers, judged by the slack, clocks, electrical and routing checks alone;
 its timing is worse than run 30's and it was not carried further. Run 36
 is the committed flow with the new grid, the views' input slew limit and
-the changed ECO stage, judged by a whole sign-off run; its routed picture
-is ``l1i_top_routed.png``. Run 37 is run 36 again from the clock tree on,
+the changed ECO stage, judged by a whole sign-off run. Run 37 is run 36 again from the clock tree on,
 with the register tree centred on its loads; its rows are the flow's own
 final report, not sign-off's, for the first apply of its ECO round (a),
 whose repair_design used delay cells as buffers, and for the second (b).
@@ -103,7 +102,8 @@ Run 38 continues run 37's routed database with twins after its round, a
 second round, the trunk trim and twins again, judged by a whole sign-off
 run that failed on one open clock leaf and on port skew. Run 39 gives
 run 38's routed database a third round, with the hold misses found at FF
-alone, and is judged by a whole sign-off run.
+alone, and is judged by a whole sign-off run; its routed picture is
+``l1i_top_routed.png``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
