@@ -48,15 +48,14 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36, 37
+     - runs 24, 30, 36, 39
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
-       Run 30 (four checks): clocks pass (port skew 30.4 ps, clock-pin slew
-       56.7 ps); open on setup (-15.6 ps), hold (-45.8 ps), slew (10 pins)
-       and one router marker. Run 36's whole run: drop, routing, clocks,
-       DRC, LVS and levels pass (SIGNOFF OPEN); open on setup (-43.8 ps),
-       hold (-19.2 ps) and slew (95 pins). Record open (section 12). Run 37
-       (the register tree centred, section 5.2) has the flow's own final
-       report only: setup -134.8 ps, hold -27.3 ps, 189 slew pins, no sign-off run.
+       Run 36's whole run: drop, routing, clocks, DRC, LVS and levels pass
+       (SIGNOFF OPEN); open on setup (-43.8 ps), hold (-19.2 ps) and slew
+       (95 pins). Run 39 (the register tree centred, section 5.2, and three
+       rounds of the routed ECO): setup, drop, DRC and levels pass; hold
+       -13.2 ps at FF on 7 endpoints, 114 slew pins, port skew 52.0 to
+       59.7 ps and one open clock leaf (SIGNOFF FAIL, 23 checks pass).
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -1102,36 +1101,41 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - Run 36's second whole run gives SIGNOFF OPEN (27 checks pass), open
-       on slack, electrical and the record row.
-     - 36
+     - Run 39's whole run gives SIGNOFF FAIL (23 checks pass): routing, LVS
+       and parasitics fail on one open clock leaf, clocks on port skew and
+       one clock pin's slew at TT; slack and electrical are open.
+     - 36, 39
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on run 36. The
        figures hold only if the chip grid lands a via stack on every M7
        strap at the rows of section 7.2.
      - 33, 36
    * - Top slack
-     - Setup -43.8 ps at SS on 25 endpoints (fill bus delay line through the
-       class lookup into the east ops, ending in a delay cell of the routed
-       ECO), hold -19.2 ps at FF on 204 endpoints.
-     - 36
+     - Setup passes at every corner. Hold -13.2 ps at FF on 7 endpoints, the
+       upload inputs into ``u_upload_table.launch_span_1`` in the east column.
+     - 39
    * - Top electrical
-     - 95 pins over the slew limit at SS, worst 485.5 ps, mostly on nets
-       whose loads the routed ECO sized up.
-     - 36
+     - 114 pins over the slew limit at SS, worst 444.8 ps, on the class
+       table's write data nets and read muxes.
+     - 39
+   * - Top clocks
+     - Port skew 52.0 ps at SS, 56.8 ps at TT and 59.7 ps at FF (limit 50
+       ps) at the L2 response registers ``u_predecode.beat_tag``; one clock
+       pin at 61.2 ps at TT (limit 60 ps).
+     - 39
    * - Top levels and record
      - The top has no recorded sign-off row and no whole run on run 30.
      - 24, 30
    * - Flat timing
-     - FAIL on run 36: setup -51.3 ps on 256 endpoints, hold -19.2 ps (run
-       30: -143.7 ps behind slow partition inputs, which the views' input
-       slew limit removed).
-     - 30, 36
+     - FAIL on run 39: setup -22.4 ps on 123 endpoints at the partitions'
+       fill data registers, hold -21.1 ps (run 36: -51.3 ps and -19.2 ps).
+     - 36, 39
    * - Clock balance
-     - On run 36 the partition clock pins' spread passes (10.8 ps at SS);
-       the partitions' registers are 45.4 to 56.2 ps after the top's at SS
-       and ``clk_ctl`` 50.9 ps early at FF (limits 30 ps).
-     - 36
+     - On run 39 the partition clock pins' spread (11.3 ps at SS, 14.1 ps at
+       FF) and the partitions' register mean (within 14.7 ps) pass;
+       ``clk_ctl`` is 21.9 ps late at SS and 32.5 ps early at FF (limits
+       30 ps).
+     - 39
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added
