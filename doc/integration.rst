@@ -685,7 +685,9 @@ are delayed at their roots to its mean. The top's register trees, or else
 the trunk, are delayed at the root until the top's register mean meets the
 partitions' register mean (pin arrival plus insertion delay), and the
 ``clk_ctl`` tree is delayed to the ``clk`` mean in the same way, both as
-they will read once routed (Dentil-L1I specification, section 5). The targets of the Dentil-L1I specification,
+they will read once routed (Dentil-L1I specification, section 5). After
+each routed ECO round, the trunk's buffers, the leaves of late port
+registers and the ``clk_ctl`` delay chain are trimmed by threshold swaps. The targets of the Dentil-L1I specification,
 section 5, and the figures of run 13 are listed below.
 
 .. list-table::
