@@ -301,6 +301,21 @@ foreach inst [$block getInsts] {
 # The extraction of the choosing session, for repair_design below
 read_spef $::env(RESULTS_DIR)/5_route_hold.spef
 
+# Nets of a cell that is moved or given another master
+# Its clock net is routed again too. repair_design gave two class table
+# registers an SDFHx2 for slew, their clock pins moved, and the clock leaves'
+# old wires no longer reached them (runs 38 and 39, found open by sign-off).
+proc moved_nets {inst} {
+    set nets {}
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Delay cells and the nets they split
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 source $::env(TOP_HOOKS_DIR)/repeaters.tcl
@@ -329,11 +344,7 @@ foreach line [split [read $handle] "\n"] {
             set inst [$block findInst $name]
             $inst swapMaster [[ord::get_db] findMaster $master]
             $inst setPlacementStatus PLACED
-            foreach term [$inst getITerms] {
-                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-                    lappend changed [$term getNet]
-                }
-            }
+            lappend changed {*}[moved_nets $inst]
             incr swapped
         }
         reroute {
@@ -345,11 +356,7 @@ foreach line [split [read $handle] "\n"] {
             lassign [$inst getLocation] x y
             $inst setPlacementStatus PLACED
             $inst setLocation [expr {$x + 4 * [[[$inst getMaster] getSite] getWidth]}] $y
-            foreach term [$inst getITerms] {
-                if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-                    lappend changed [$term getNet]
-                }
-            }
+            lappend changed {*}[moved_nets $inst]
         }
         chain {
             lassign $line kind driver load
@@ -382,11 +389,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]} continue
     $inst setPlacementStatus PLACED
-    foreach term [$inst getITerms] {
-        if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
-            lappend changed [$term getNet]
-        }
-    }
+    lappend changed {*}[moved_nets $inst]
     incr repaired
 }
 utl::info FLW 989 "repair_design added or resized $repaired cells"
