@@ -132,9 +132,10 @@ budget is counted from (384.0 ps). The flow's own report had put the worst hold 
 -9.8 ps, because its session loads both corners (see Cause). The open net
 is the leaf ``clknet_1_0__leaf_u_predecode.g_class[107].entry_clk``: its
 wire at ``u_predecode.g_class[107].entry_class[5]`` no longer reaches the
-rest of the net. That register got its SLVT twin in the twins after round
-1, and round 2's routing then changed the wires around it; the router
-reported no marker there. The late port registers are the L2 response
+rest of the net. Round 2's repair_design had resized that register from
+SDFHx1 to SDFHx2 for the slew on its output, which moves its clock pin, and
+the round routed again only the register's signal nets, so the leaf's old
+wire ended where the pin used to be. The router reported no marker there. The late port registers are the L2 response
 registers ``u_predecode.beat_tag``, 70 ps after the register mean.
 
 The targets check passes the partition clock pins' spread (9.9 ps at SS,

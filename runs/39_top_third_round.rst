@@ -84,11 +84,12 @@ The worst hold path at FF runs from ``up_launch_count[5]`` through
 from ``up_launch_count[7]`` to the same register as the worst and put its
 delay cell on that branch, so the branch from ``up_launch_count[5]`` kept
 its miss. The round routed run 38's open leaf again, and it passes, but a
-new one opened at ``u_predecode.g_class[64].entry_class[7]``, a register
-that the twins after round 2 had moved to SLVT and whose output net
-(``_06553_``) round 3 routed again for its length. Both open leaves sit at
-registers that got their twin in a session of their own and then had a net
-routed by the next round.
+new one opened at ``u_predecode.g_class[64].entry_class[7]``. Round 3's
+repair_design had resized that register from SDFHx1 to SDFHx2 for the slew
+on its output net (``_06553_``), as round 2's had resized run 38's, and the
+apply routed again the signal nets of a resized cell but not its clock
+net. The stage now routes a moved or resized cell's clock net again too
+(commit 794e249), which run 39 did not have.
 
 The targets check passes the pins' spread (11.3 ps at SS, 14.1 ps at FF),
 the partitions' register mean (-8.1 to +3.2 ps at SS, -14.7 to -0.6 ps at

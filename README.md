@@ -28,8 +28,8 @@ hold -13.2 ps at FF on 7 endpoints (upload inputs into the east column),
 114 pins over the slew limit at SS on the class table's nets, port skew of
 52.0 to 59.7 ps at the L2 response registers (limit 50 ps) and one clock
 pin at 61.2 ps at TT (limit 60 ps). One clock leaf is open at a register
-that got its SLVT twin in one round and had another net routed again in the
-next, so routing, LVS and parasitics fail on it. Run 36, the last top whose
+that the last round resized without routing its clock net again, so
+routing, LVS and parasitics fail on it; the stage now routes it. Run 36, the last top whose
 routing, LVS and clocks passed, missed setup by 43.8 ps on 25 endpoints and
 hold by 19.2 ps on 204.
 
