@@ -85,9 +85,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 
 # Each ECO round routes its changes again. The routed trunk is trimmed to
 # balance after it (trunk_trim.tcl), and the nets that come back longer are
-# met by SLVT twins (twin_eco.tcl). The second round takes the hold misses
-# that the first round's routing left.
-TOP_ECO_ROUNDS = 2
+# met by SLVT twins (twin_eco.tcl). Each later round takes the hold misses
+# and long nets that the round before left (run 39 had three).
+TOP_ECO_ROUNDS = 3
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
