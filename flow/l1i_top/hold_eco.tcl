@@ -305,6 +305,8 @@ read_spef $::env(RESULTS_DIR)/5_route_hold.spef
 # Its clock net is routed again too. repair_design gave two class table
 # registers an SDFHx2 for slew, their clock pins moved, and the clock leaves'
 # old wires no longer reached them (runs 38 and 39, found open by sign-off).
+# Registers are now barred from repair_design below, so this matters for a
+# register that is nudged.
 proc moved_nets {inst} {
     set nets {}
     foreach term [$inst getITerms] {
@@ -377,8 +379,13 @@ close $handle
 # untouched net. The cells that it adds or resizes are placed again and
 # their nets routed again. The delay cells are barred again first: with
 # them free, repair_design buffered long wires with HB1xp67 cells, one of
-# which drove 30 fF at a 731 ps slew (run 37, first apply).
+# which drove 30 fF at a 731 ps slew (run 37, first apply). The flow's
+# barred cells are barred again too, since this session does not read them:
+# repair_design resized two class table registers to SDFHx2 (runs 38 and
+# 39), which moved their clock pins, and a clock leaf routed again in the ECO
+# came back with 65 ps of wire (run 40).
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use $::env(DONT_USE_CELLS)
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [$inst getMaster]
