@@ -48,14 +48,14 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36, 39
+     - runs 24, 30, 36, 40
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 36's whole run: drop, routing, clocks, DRC, LVS and levels pass
        (SIGNOFF OPEN); open on setup (-43.8 ps), hold (-19.2 ps) and slew
-       (95 pins). Run 39 (the register tree centred, section 5.2, and three
-       rounds of the routed ECO): setup, drop, DRC and levels pass; hold
-       -13.2 ps at FF on 7 endpoints, 114 slew pins, port skew 52.0 to
-       59.7 ps and one open clock leaf (SIGNOFF FAIL, 23 checks pass).
+       (95 pins). Run 40 (the register tree centred, section 5.2, and four
+       rounds of the routed ECO): setup, routing, LVS, drop and levels
+       pass; hold -28.5 ps at FF on 12 endpoints, 39 slew pins, port skew
+       51.9 to 59.6 ps and 5 clock pins at 198.4 ps at TT.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -1103,41 +1103,41 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - Run 39's whole run gives SIGNOFF FAIL (23 checks pass): routing, LVS
-       and parasitics fail on one open clock leaf, clocks on port skew and
-       one clock pin's slew at TT; slack and electrical are open.
-     - 36, 39
+     - Run 40's whole run passes setup, routing, LVS, parasitics, DRC and
+       the drop; slack (hold), electrical and clocks are open.
+     - 36, 40
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on run 36. The
        figures hold only if the chip grid lands a via stack on every M7
        strap at the rows of section 7.2.
      - 33, 36
    * - Top slack
-     - Setup passes at every corner. Hold -13.2 ps at FF on 7 endpoints, the
-       upload inputs into ``u_upload_table.launch_span_1`` in the east column.
-     - 39
+     - Setup passes at every corner. Hold -28.5 ps at FF on 12 endpoints,
+       at a class table clock leaf that the last ECO round routed again
+       (run 39: -13.2 ps on 7 endpoints at the upload inputs).
+     - 39, 40
    * - Top electrical
-     - 114 pins over the slew limit at SS, worst 444.8 ps, on the class
-       table's write data nets and read muxes.
-     - 39
+     - 39 pins over the slew limit at SS, worst 462.4 ps, and one partition
+       fill data input at 248.7 ps against the views' 150 ps.
+     - 40
    * - Top clocks
-     - Port skew 52.0 ps at SS, 56.8 ps at TT and 59.7 ps at FF (limit 50
-       ps) at the L2 response registers ``u_predecode.beat_tag``; one clock
-       pin at 61.2 ps at TT (limit 60 ps).
-     - 39
+     - Port skew 51.9 ps at SS, 56.7 ps at TT and 59.6 ps at FF (limit 50
+       ps) at ``u_predecode.beat_tag[4]``; 5 clock pins at 198.4 ps at TT
+       (limit 60 ps) on the leaf routed again.
+     - 40
    * - Top levels and record
      - The top has no recorded sign-off row and no whole run on run 30.
      - 24, 30
    * - Flat timing
-     - FAIL on run 39: setup -22.4 ps on 123 endpoints at the partitions'
-       fill data registers, hold -21.1 ps (run 36: -51.3 ps and -19.2 ps).
-     - 36, 39
+     - FAIL on run 40: setup -22.3 ps on 115 endpoints at the partitions'
+       fill data registers, hold -28.5 ps (run 36: -51.3 ps and -19.2 ps).
+     - 36, 40
    * - Clock balance
-     - On run 39 the partition clock pins' spread (11.3 ps at SS, 14.1 ps at
-       FF) and the partitions' register mean (within 14.7 ps) pass;
-       ``clk_ctl`` is 21.9 ps late at SS and 32.5 ps early at FF (limits
+     - On run 40 the partition clock pins' spread (11.3 ps at SS, 14.0 ps at
+       FF) and the partitions' register mean (within 15.1 ps) pass;
+       ``clk_ctl`` is 21.3 ps late at SS and 33.1 ps early at FF (limits
        30 ps).
-     - 39
+     - 40
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added

@@ -53,6 +53,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 37   l1i_top        7204c4e       routed ECO (b)     -134.8     -494        -27.3     0         (0)    .
 38   l1i_top        7204c4e       GDS, whole run     +2.4       0           -20.2     0         0 (0)  6,830 um2
 39   l1i_top        7204c4e       GDS, whole run     +1.7       0           -13.2     0         0 (0)  6,835 um2
+40   l1i_top        7204c4e       GDS, whole run     +2.3       0           -28.5     0         0 (0)  6,835 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -103,7 +104,9 @@ second round, the trunk trim and twins again, judged by a whole sign-off
 run that failed on one open clock leaf and on port skew. Run 39 gives
 run 38's routed database a third round, with the hold misses found at FF
 alone, and is judged by a whole sign-off run; its routed picture is
-``l1i_top_routed.png``.
+``l1i_top_routed.png``. Run 40 gives run 39's routed database a fourth
+round, which routed run 39's open clock leaf again, judged by a whole
+sign-off run.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

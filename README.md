@@ -18,20 +18,20 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The best judged top is run 39: run 37's placement and centred clock tree,
-routed, then three rounds of the routed ECO stage with the trunk trim and
-SLVT twins after the last two (RTL of 7204c4e; the rounds ran the ECO
-stage of commits a28ea70, 47828a5 and 9e89ed5 in turn).
-Its whole sign-off run passes setup at every corner, the static drop
-(0.75% on VDD, 0.76% on VSS), DRC, levels and 23 checks in all, and leaves
-hold -13.2 ps at FF on 7 endpoints (upload inputs into the east column),
-114 pins over the slew limit at SS on the class table's nets, port skew of
-52.0 to 59.7 ps at the L2 response registers (limit 50 ps) and one clock
-pin at 61.2 ps at TT (limit 60 ps). One clock leaf is open at a register
-that the last round resized without routing its clock net again, so
-routing, LVS and parasitics fail on it; the stage now routes it. Run 36, the last top whose
-routing, LVS and clocks passed, missed setup by 43.8 ps on 25 endpoints and
-hold by 19.2 ps on 204.
+The best judged top is run 40: run 37's placement and centred clock tree,
+routed, then four rounds of the routed ECO stage with the trunk trim and
+SLVT twins after the last three (RTL of 7204c4e; the rounds ran the ECO
+stage of commits a28ea70, 47828a5, 9e89ed5 and 93e9015 in turn). Its whole
+sign-off run passes setup at every corner, routing, LVS, DRC, the static
+drop (0.75% on VDD, 0.76% on VSS) and levels, and leaves hold -28.5 ps at
+FF on 12 endpoints, 39 pins over the slew limit at SS, port skew of 51.9 to
+59.6 ps at one L2 response register (limit 50 ps) and 5 clock pins at
+198.4 ps at TT (limit 60 ps). The hold and clock-pin misses sit at one
+class table clock leaf that the fourth round routed again, with 65 ps of
+wire, to close the open leaf of run 39. Run 39, one round earlier, had hold
+-13.2 ps on 7 endpoints and 114 slew pins with that leaf open. Run 36, on
+the old tree, missed setup by 43.8 ps on 25 endpoints and hold by 19.2 ps
+on 204.
 
 Each round of the routed ECO stage routes its changed nets and their
 neighbours again, and some come back much longer in the crowded east column
@@ -63,28 +63,28 @@ limit, so the final top has to be built again on both.
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 39's whole
-run (ECO stage of commit 9e89ed5 on run 37, RTL of 7204c4e) or run 36's
+7b72882, RTL of be906c8). The top figures are sign-off's from run 40's whole
+run (ECO stage of commit 93e9015 on run 37, RTL of 7204c4e) or run 36's
 (flow of commit 9bf4562) where they name it, from run 30 (flow and RTL of
 commit 8d3c0bb) and from run 24's whole run (flow of commit b496701) for
-the rest, or the project's own checks (flat timing and targets on run 39's
+the rest, or the project's own checks (flat timing and targets on run 40's
 layout, the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top passes at every corner (run 39; run 36 -43.8 ps on 25 endpoints); flat -22.4 ps on 123 endpoints (own check, run 39) | runs 21, 36, 39 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -13.2 ps on 7 endpoints (run 39; run 36 -19.2 ps on 204); flat -21.1 ps on 72 endpoints (own check, run 39) | runs 21, 36, 39 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.9 ps after (SS, passes) and 32.5 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 39 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top passes at every corner (run 40; run 36 -43.8 ps on 25 endpoints); flat -22.3 ps on 115 endpoints (own check, run 40) | runs 21, 36, 40 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -28.5 ps on 12 endpoints (run 40; run 39 -13.2 ps on 7, run 36 -19.2 ps on 204); flat -28.5 ps on 74 endpoints (own check, run 40) | runs 21, 36, 39, 40 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.3 ps after (SS, passes) and 33.1 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 40 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
-| Port skew | 50 ps at port registers | partition passes; top 52.0 ps at SS, 59.7 ps at FF on the L2 response registers (run 39; run 36 passes) | runs 21, 36, 39 |
+| Port skew | 50 ps at port registers | partition passes; top 51.9 ps at SS, 59.6 ps at FF on one L2 response register (run 40; run 36 passes) | runs 21, 36, 40 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC clean, one clock leaf open in routing and LVS (run 39; run 36 clean) | runs 21, 36, 39 |
-| SLVT share | at most 25% | partition 0.1%, top 3.3% | runs 21, 39 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 and 39; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 39 |
-| Slew, load | library limits | partition passes; top 114 pins over at SS, worst 444.8 ps, and one clock pin 1.2 ps over at TT (run 39; run 36: 95) | runs 21, 36, 39 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (run 40; run 39 had one clock leaf open) | runs 21, 39, 40 |
+| SLVT share | at most 25% | partition 0.1%, top 3.3% | runs 21, 40 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 40; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 40 |
+| Slew, load | library limits | partition passes; top 39 pins over at SS, worst 462.4 ps, and 5 clock pins at 198.4 ps at TT (run 40; run 39: 114 pins; run 36: 95) | runs 21, 36, 40 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -112,18 +112,22 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's hold (-13.2 ps at FF on 7 endpoints), slew (114 pins), clocks
-(port skew 52.0 to 59.7 ps at the L2 response registers, one clock pin
-1.2 ps over at TT) and the open clock leaf under routing, LVS and
-parasitics (run 39's whole run, SIGNOFF FAIL with 23 checks passed); flat
-timing on run 39 (setup -22.4 ps on 123 endpoints at the partitions' fill
-data inputs, hold -21.1 ps); and `clk_ctl` at FF in the targets check
-(-32.5 ps, limit 30 ps), which threshold swaps cannot close because the
-delay chain scales more between the corners than the register tree. The
-routed ECO still chooses each change on the timing before the round, one at
-a time, and its routing of neighbours' nets lengthens some of them. The
-register tree's level-5 branches 18 and 19 read about 60 ps after the mean
-once routed, which the clock tree step does not yet foresee. The final top must be built again on the new grid, the new clock
+the top's hold (-28.5 ps at FF on 12 endpoints), slew (39 pins) and clocks
+(5 clock pins at 198.4 ps at TT on one class table leaf, port skew 51.9 to
+59.6 ps at one L2 response register), from run 40's whole run (SIGNOFF FAIL
+only because its pending rows still named run 39's open leaf; with the rows
+of run 40, slack, electrical and clocks are open); flat timing on run 40
+(setup -22.3 ps on 115 endpoints at the partitions' fill data inputs, hold
+-28.5 ps); and `clk_ctl` at FF in the targets check (-33.1 ps, limit 30
+ps), which threshold swaps cannot close because the delay chain scales more
+between the corners than the register tree. The routed ECO still chooses
+each change on the timing before the round, and its routing of neighbours'
+nets lengthens some of them. The register tree's level-5 branches 18 and
+19 read about 60 to 70 ps after the mean once routed, which the clock tree
+step does not yet foresee. The fixes of commits 794e249 and 1d6bc9a (a
+moved register's clock net routed again; the flow's barred cells barred in
+the ECO session, so repair_design no longer resizes registers) came after
+run 40 and have not been run. The final top must be built again on the new grid, the new clock
 tree and final partition views with the input slew limit, then go through
 the routed ECO and a whole sign-off run. The hand-off views of both
 revisions were not gathered; the top's LEF and its Liberty views at three
