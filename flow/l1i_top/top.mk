@@ -86,8 +86,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 # Each ECO round routes its changes again. The routed trunk is trimmed to
 # balance after it (trunk_trim.tcl), and the nets that come back longer are
 # met by SLVT twins (twin_eco.tcl). Each later round takes the hold misses
-# and long nets that the round before left (run 39 had three).
-TOP_ECO_ROUNDS = 3
+# and long nets that the round before left (run 40 had four).
+TOP_ECO_ROUNDS = 4
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
