@@ -60,6 +60,9 @@ nothing left to excuse; the rows were then replaced by run 40's::
     SIGNOFF FAIL l1i_top (not signed off): 23 passed; failed: routing, lvs,
     parasitics; open: slack, clocks, electrical
 
+A run of those three checks alone with run 40's rows (``--only
+routing,lvs,parasitics``, a folder of its own) passed all three.
+
 The table below compares the two runs.
 
 =============================  ====================================  ====================================

@@ -116,7 +116,8 @@ the top's hold (-28.5 ps at FF on 12 endpoints), slew (39 pins) and clocks
 (5 clock pins at 198.4 ps at TT on one class table leaf, port skew 51.9 to
 59.6 ps at one L2 response register), from run 40's whole run (SIGNOFF FAIL
 only because its pending rows still named run 39's open leaf; with the rows
-of run 40, slack, electrical and clocks are open); flat timing on run 40
+of run 40, routing, LVS and parasitics pass in a run of their own, and
+slack, electrical and clocks are open); flat timing on run 40
 (setup -22.3 ps on 115 endpoints at the partitions' fill data inputs, hold
 -28.5 ps); and `clk_ctl` at FF in the targets check (-33.1 ps, limit 30
 ps), which threshold swaps cannot close because the delay chain scales more
