@@ -220,6 +220,17 @@ export HOLD_ECO_SLEW_MARGIN  = 10
 export HOLD_ECO_SIZE_SLEW_PS = 240
 export TWIN_ECO_HOLD_PS      = 10
 export PORT_TRIM_PS          = 35
+# Loads that no driver size brings under their limit get a buffer of their
+# own; a partition input's limit is its view's 150 ps less 10. A register
+# clock pin over HOLD_ECO_CLOCK_SPLIT_PS at SS gets a leaf buffer beside it.
+export HOLD_ECO_PARTITION_SLEW_PS = 140
+export HOLD_ECO_SPLIT_BUFFER      = BUFx6f_ASAP7_75t_SL
+export HOLD_ECO_CLOCK_SPLIT_PS    = 100
+export HOLD_ECO_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_SL
+# A port register more than PORT_REHANG_PS from the clk mean at FF moves to
+# a leaf within PORT_REHANG_UM that brings it within that figure.
+export PORT_REHANG_PS        = 35
+export PORT_REHANG_UM        = 25
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 
 # The stock repair at global route is replaced by post_grt.tcl. The trunk's

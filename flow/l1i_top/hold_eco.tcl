@@ -5,7 +5,10 @@
 # The global route's parasitics still differ from the routed wires. On the
 # extracted wires, each hold miss gets a delay cell at its capture pin, the
 # cells of each setup miss's path get their SLVT twins, each load of a
-# partition output still over the slew limit gets a repeater chain, and
+# partition output still over the slew limit gets a repeater chain, drivers
+# of nets over the slew limit are sized up or their far loads split off to
+# a buffer of their own, a clock pin with a slow edge gets a leaf buffer,
+# a port register far from the clk mean moves to another leaf, and
 # repair_design mends the other slew and load misses. As in
 # slew_eco.tcl, one session chooses these on a read-only database with the
 # extraction read back as SPEF, and a second one (HOLD_ECO_APPLY) makes them,
@@ -53,6 +56,75 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
     close $handle
     utl::info FLW 1011 "$count hold misses within $::env(HOLD_ECO_MARGIN) ps at FF,\
         worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+
+    # Port registers far from the clk register mean
+    # Sign-off holds each register at the end of a port path within 50 ps of
+    # the clk register mean. On run 40 u_predecode.beat_tag[4] read 51.9 ps
+    # late at SS and 59.6 ps at FF, on a leaf of the register tree's level-5
+    # branch 19 whose leaf and branch buffers the trim had already moved to
+    # SLVT. A register more than PORT_REHANG_PS from the mean at FF, where
+    # the skew is widest, moves to the leaf of the register tree within
+    # PORT_REHANG_UM that brings it nearest the mean, if that leaf has fewer
+    # than 16 clock pins, if the move brings it within PORT_REHANG_PS, and if
+    # the paths that it launches keep HOLD_ECO_MARGIN of hold slack once its
+    # clock comes earlier by the difference.
+    source /opt/signoff/sdc.tcl
+    source $::env(TOP_HOOKS_DIR)/port_registers.tcl
+    proc arrival_ps {pin_name} {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+        if {![dict exists $arrival clk fast]} {
+            return ""
+        }
+        return [expr {[dict get $arrival clk fast] * 1e12}]
+    }
+    set mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] fast] * 1e12}]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set arrival [arrival_ps [$inst getName]/Y]
+        if {$net eq "NULL" || $arrival eq ""} continue
+        lappend leaves [list $inst $net $arrival]
+    }
+    set rehang_handle [open $::env(RESULTS_DIR)/5_6_rehang.txt w]
+    set rehung 0
+    set limit_dbu [ord::microns_to_dbu $::env(PORT_REHANG_UM)]
+    foreach name [port_register_clock_pins] {
+        set arrival [arrival_ps $name]
+        if {$arrival eq "" || abs($arrival - $mean) <= $::env(PORT_REHANG_PS)} continue
+        set term [sta::sta_to_db_pin [get_pins $name]]
+        set own [$term getNet]
+        lassign [[$term getInst] getLocation] x y
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+        set wire [expr {$arrival - [arrival_ps [get_full_name $driver]]}]
+        set launch [lindex [find_timing_paths -from [get_cells -of_objects [get_pins $name]] \
+            -path_delay min -group_path_count 1] 0]
+        set launch_slack [expr {$launch eq "" ? 1e9 : [get_property $launch slack]}]
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf inst net leaf_arrival
+            if {$net eq $own || [llength [$net getITerms]] > 16} continue
+            lassign [$inst getLocation] lx ly
+            if {abs($lx - $x) + abs($ly - $y) > $limit_dbu} continue
+            set moved [expr {$leaf_arrival + $wire}]
+            if {abs($moved - $mean) > $::env(PORT_REHANG_PS)} continue
+            if {$launch_slack - max(0.0, $arrival - $moved) < $::env(HOLD_ECO_MARGIN)} continue
+            if {$best eq "" || abs($moved - $mean) < [lindex $best 1]} {
+                set best [list [$inst getName] [expr {abs($moved - $mean)}] $moved]
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 1013 "$name: [format %+.1f [expr {$arrival - $mean}]] ps from the clk mean\
+                at FF, no leaf within $::env(PORT_REHANG_UM) um brings it within $::env(PORT_REHANG_PS) ps"
+            continue
+        }
+        puts $rehang_handle [list rehang $name [lindex $best 0]]
+        utl::info FLW 1014 "$name: [format %+.1f [expr {$arrival - $mean}]] ps from the clk mean at FF,\
+            to [lindex $best 0] for [format %+.1f [expr {[lindex $best 2] - $mean}]] ps"
+        incr rehung
+    }
+    close $rehang_handle
+    utl::info FLW 1015 "$rehung port registers moved to another leaf"
     exit
 }
 
@@ -128,66 +200,133 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     # Nets over the slew limit
     # A net that an earlier round routed again can come back much longer in
     # the east column (run 38: place15928, a BUFx3 with 31 loads, 610 ps at
-    # SS). Its driver takes the smallest larger size of its family that
-    # brings every load under HOLD_ECO_SIZE_SLEW_PS on the extracted wires.
-    # Where no size does, the wire's own delay dominates, and the net is
-    # routed again instead.
-    set size_limit [sta::time_sta_ui [expr {$::env(HOLD_ECO_SIZE_SLEW_PS) * 1e-12}]]
-    set slew_limit [sta::time_sta_ui [expr {$::env(SLEW_ECO_LIMIT_PS) * 1e-12}]]
-    proc worst_load_slew {net} {
-        set worst 0.0
+    # SS). Each load is held to its own limit: SLEW_ECO_LIMIT_PS, or
+    # HOLD_ECO_PARTITION_SLEW_PS at a partition input, whose view allows 150
+    # ps. The driver takes its SLVT twin, which keeps its footprint, or else
+    # the smallest larger size in any threshold flavour that brings every
+    # load under its limit scaled by HOLD_ECO_SIZE_SLEW_PS over
+    # SLEW_ECO_LIMIT_PS, the room that the net's new route may take. Where no
+    # size does, the wire's own delay dominates. Routing such nets again left
+    # them over the limit (run 40: _15107_, net15929 and net16097, with 185
+    # to 335 vias on 64 to 70 um), so the loads over their limit get a
+    # buffer of their own at their centre (split), and a lone partition input
+    # a repeater chain from its driver. A register, which is never resized,
+    # gets the buffer at once.
+    set scale [expr {double($::env(HOLD_ECO_SIZE_SLEW_PS)) / $::env(SLEW_ECO_LIMIT_PS)}]
+    proc slew_limit {pin} {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "l1i_partition"} {
+            return [sta::time_sta_ui [expr {$::env(HOLD_ECO_PARTITION_SLEW_PS) * 1e-12}]]
+        }
+        return [sta::time_sta_ui [expr {$::env(SLEW_ECO_LIMIT_PS) * 1e-12}]]
+    }
+    # Loads over their limit scaled by the given factor
+    proc loads_over {net factor} {
+        set over {}
         foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
             set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
-                set worst $slew
+            if {$slew ne "" && $slew > $factor * [slew_limit $pin]} {
+                lappend over $pin
             }
         }
-        return $worst
+        return $over
+    }
+    proc barred {name} {
+        foreach pattern $::env(DONT_USE_CELLS) {
+            if {[string match $pattern $name]} {
+                return 1
+            }
+        }
+        return 0
+    }
+    proc centre {pins} {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            lappend xs [$box xCenter]
+            lappend ys [$box yCenter]
+        }
+        set n [llength $xs]
+        return [list [format %.3f [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}$xs] / double($n))}]]] \
+            [format %.3f [ord::dbu_to_microns [expr {round([::tcl::mathop::+ {*}$ys] / double($n))}]]]]
     }
     set sizes {}
-    set long_nets {}
+    set splits {}
+    set slew_chains {}
     foreach net [get_nets -hierarchical *] {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {[llength $driver] != 1 || [get_property $driver clocks] ne ""} continue
-        if {[worst_load_slew $net] <= $slew_limit} continue
+        set over [loads_over $net 1.0]
+        if {$over eq ""} continue
         set cell [get_cells -of_objects $driver]
         if {[get_property $cell is_macro]} continue
         set master [get_property $cell ref_name]
-        if {![regexp {^([A-Za-z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family flavour]} continue
-        set area [get_property [lindex [get_lib_cells */$master] 0] area]
-        set larger {}
-        foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
-            set name [get_name $lib_cell]
-            set barred 0
-            foreach pattern $::env(DONT_USE_CELLS) {
-                if {[string match $pattern $name]} {
-                    set barred 1
+        set size ""
+        if {![regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] && \
+                [regexp {^([A-Za-z0-9]+)x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $master -> family flavour]} {
+            set area [get_property [lindex [get_lib_cells */$master] 0] area]
+            set larger {}
+            regsub {_(L|R)$} $master {_SL} twin
+            if {$twin ne $master && [get_lib_cells -quiet */$twin] ne ""} {
+                dict set larger $twin 0.0
+            }
+            foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_*] {
+                set name [get_name $lib_cell]
+                if {![barred $name] && [get_property $lib_cell area] > $area} {
+                    dict set larger $name [get_property $lib_cell area]
                 }
             }
-            if {!$barred && [get_property $lib_cell area] > $area} {
-                dict set larger $name [get_property $lib_cell area]
+            foreach {name cell_area} [lsort -real -stride 2 -index 1 $larger] {
+                replace_cell $cell $name
+                if {[loads_over $net $scale] eq ""} {
+                    set size $name
+                    break
+                }
             }
-        }
-        set size ""
-        foreach {name cell_area} [lsort -real -stride 2 -index 1 $larger] {
-            replace_cell $cell $name
-            if {[worst_load_slew $net] <= $size_limit} {
-                set size $name
-                break
-            }
-        }
-        if {$size eq ""} {
             replace_cell $cell $master
-            lappend long_nets [[sta::sta_to_db_net $net] getName]
-        } else {
-            lappend sizes [list [[sta::sta_to_db_inst $cell] getName] $size]
         }
+        if {$size ne ""} {
+            lappend sizes [list [[sta::sta_to_db_inst $cell] getName] $size]
+        } elseif {[llength $over] == 1 && [get_property [get_cells -of_objects $over] ref_name] eq "l1i_partition"} {
+            lappend slew_chains [list [get_full_name $driver] [get_full_name $over]]
+        } else {
+            lappend splits [list $::env(HOLD_ECO_SPLIT_BUFFER) {*}[centre $over] \
+                {*}[lmap pin $over {get_full_name $pin}]]
+        }
+    }
+
+    # Clock pins over the slew limit
+    # The fourth round routed the leaf of u_predecode.g_class[64] again and
+    # it came back with 182 um of wire and 159 vias for 44 um between its
+    # pins: its far register read 201 ps at SS and 198 ps at TT against 60 ps
+    # (run 40). Other routed leaves read up to 73 ps at SS and pass at TT. A
+    # clock pin over HOLD_ECO_CLOCK_SPLIT_PS at SS gets a leaf buffer of its
+    # own beside it.
+    set clock_limit [sta::time_sta_ui [expr {$::env(HOLD_ECO_CLOCK_SPLIT_PS) * 1e-12}]]
+    set clock_splits 0
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin direction] ne "input" || [get_property [get_cells -of_objects $pin] is_macro]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $clock_limit} continue
+        lappend splits [list $::env(HOLD_ECO_CLOCK_BUFFER) {*}[centre [list $pin]] [get_full_name $pin]]
+        incr clock_splits
     }
     foreach size $sizes {
         puts $handle [list size {*}$size]
     }
-    foreach net_name $long_nets {
-        puts $handle [list reroute $net_name]
+    foreach split $splits {
+        puts $handle [list split {*}$split]
+    }
+    foreach chain $slew_chains {
+        puts $handle [list chain {*}$chain]
+    }
+
+    # Port registers moved to another leaf, as the session of the misses chose
+    set rehang_handle [open $::env(RESULTS_DIR)/5_6_rehang.txt]
+    set rehangs [split [string trim [read $rehang_handle]] "\n"]
+    close $rehang_handle
+    foreach line $rehangs {
+        puts $handle $line
     }
 
     # Nets that the extraction finds open
@@ -275,7 +414,9 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
 
     close $handle
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins,\
-        [llength $sizes] drivers sized up, [llength $long_nets] long nets, [llength $open_nets] open nets,\
+        [llength $sizes] drivers sized up, [llength $splits] loads split ($clock_splits clock pins),\
+        [llength $slew_chains] partition inputs chained, [llength $rehangs] port registers moved,\
+        [llength $open_nets] open nets,\
         $chains repeater chains,\
         [llength $reroutes] nets with markers and\
         [llength $nudges] cells beside supply markers chosen"
@@ -359,6 +500,29 @@ foreach line [split [read $handle] "\n"] {
             $inst setPlacementStatus PLACED
             $inst setLocation [expr {$x + 4 * [[[$inst getMaster] getSite] getWidth]}] $y
             lappend changed {*}[moved_nets $inst]
+        }
+        split {
+            # a buffer at the given place for the listed loads of one net
+            set loads [get_pins [lrange $line 4 end]]
+            set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+            lappend changed $net
+            insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $line 1]] 0] -load_pins $loads \
+                -location [lrange $line 2 3] -buffer_name route_split_$added -net_name route_split_net_$added
+            set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+            $new_net setSigType [$net getSigType]
+            lappend changed $new_net
+            incr added
+        }
+        rehang {
+            # a register's clock pin moved to another leaf
+            lassign $line kind pin_name leaf_name
+            set term [sta::sta_to_db_pin [get_pins $pin_name]]
+            set old_net [$term getNet]
+            set new_net [[[$block findInst $leaf_name] findITerm Y] getNet]
+            $term disconnect
+            $term connect $new_net
+            lappend changed $old_net $new_net
+            incr swapped
         }
         chain {
             lassign $line kind driver load

@@ -217,38 +217,15 @@ proc clock_arrival_ps {name} {
 # leaf buffers and the leaves' drivers become candidates.
 sta::worst_slack_cmd max
 set top_mean [expr {[dict get [lindex [::clock_arrival::measure clk] 2] $corner] * 1e12}]
+source $::env(TOP_HOOKS_DIR)/port_registers.tcl
 set port_registers {}
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-    if {![string match {rst_*} [get_name $port]] && [get_name $port] ni {scan_en test_mode}} {
-        lappend data_inputs $port
-    }
-}
-# Ends first: a path object is void after the next search
-set ends {}
-foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1] {
-    lappend ends [get_full_name [get_property $path endpoint]]
-}
-foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1] {
-    lappend ends [get_full_name [get_property $path startpoint]]
-}
-foreach end [lsort -unique $ends] {
-    set pin [get_pins -quiet $end]
-    if {$pin eq ""} continue
-    set cell [get_cells -of_objects $pin]
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$clock_pin eq ""} continue
-    set name [get_full_name $clock_pin]
-    if {$name in $port_registers} continue
-    set arrival [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1]
+foreach name [port_register_clock_pins] {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise 1]
     if {![dict exists $arrival clk $corner]} continue
     if {abs([clock_arrival_ps $name] - $top_mean) > $::env(PORT_TRIM_PS)} {
         lappend port_registers $name
     }
 }
-set port_registers [lsort -dictionary $port_registers]
 
 # Arrivals in ps: partition registers (pin plus insertion), top, clk_ctl,
 # and the port registers that are followed
