@@ -221,15 +221,17 @@ export HOLD_ECO_SIZE_SLEW_PS = 240
 export TWIN_ECO_HOLD_PS      = 10
 export PORT_TRIM_PS          = 35
 # Loads that no driver size brings under their limit get a buffer of their
-# own; a partition input's limit is its view's 150 ps less 10. A register
-# clock pin over HOLD_ECO_CLOCK_SPLIT_PS at SS gets a leaf buffer beside it.
+# own; a partition input's limit is its view's 150 ps less 10. The register
+# clock pins of a leaf with one over HOLD_ECO_CLOCK_SPLIT_PS at SS get leaf
+# buffers beside them (sign-off's limit is 60 ps at TT).
 export HOLD_ECO_PARTITION_SLEW_PS = 140
 export HOLD_ECO_SPLIT_BUFFER      = BUFx6f_ASAP7_75t_SL
-export HOLD_ECO_CLOCK_SPLIT_PS    = 100
+export HOLD_ECO_CLOCK_SPLIT_PS    = 60
 export HOLD_ECO_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_SL
 # A port register more than PORT_REHANG_PS from the clk mean at FF moves to
-# a leaf within PORT_REHANG_UM that brings it within that figure.
-export PORT_REHANG_PS        = 35
+# a leaf within PORT_REHANG_UM that brings it within that figure. With 35
+# ps, run 41 moved five registers at 48 to 60 ps.
+export PORT_REHANG_PS        = 45
 export PORT_REHANG_UM        = 25
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
 

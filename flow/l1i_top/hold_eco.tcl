@@ -299,17 +299,48 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
     # The fourth round routed the leaf of u_predecode.g_class[64] again and
     # it came back with 182 um of wire and 159 vias for 44 um between its
     # pins: its far register read 201 ps at SS and 198 ps at TT against 60 ps
-    # (run 40). Other routed leaves read up to 73 ps at SS and pass at TT. A
-    # clock pin over HOLD_ECO_CLOCK_SPLIT_PS at SS gets a leaf buffer of its
-    # own beside it.
+    # (run 40). Given a leaf buffer of its own, that register passed, and the
+    # leaf, routed again for its other three registers, came back with 173 um
+    # and 166 vias and left two of them at 92 ps at SS and 87 ps at TT (run
+    # 41). Clock pins read about 4 ps slower at SS than at TT. Every clock
+    # pin of a leaf that has one over HOLD_ECO_CLOCK_SPLIT_PS at SS gets a
+    # leaf buffer beside it, so that the leaf's registers stay alike in
+    # delay; pins within 8 um of each other share one.
     set clock_limit [sta::time_sta_ui [expr {$::env(HOLD_ECO_CLOCK_SPLIT_PS) * 1e-12}]]
-    set clock_splits 0
+    set slow_leaves {}
     foreach pin [get_pins -hierarchical */CLK] {
         if {[get_property $pin direction] ne "input" || [get_property [get_cells -of_objects $pin] is_macro]} continue
         set slew [get_property $pin slew_max]
         if {$slew eq "" || $slew <= $clock_limit} continue
-        lappend splits [list $::env(HOLD_ECO_CLOCK_BUFFER) {*}[centre [list $pin]] [get_full_name $pin]]
-        incr clock_splits
+        set net [get_nets -of_objects $pin]
+        dict set slow_leaves [get_full_name $net] $net
+    }
+    set clock_splits 0
+    set group_dbu [ord::microns_to_dbu 8]
+    dict for {net_name net} $slow_leaves {
+        set groups {}
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            if {![string match */CLK [get_full_name $pin]]} continue
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index] x y members
+                if {abs([$box xCenter] - $x) + abs([$box yCenter] - $y) <= $group_dbu} {
+                    lset groups $index [list $x $y [concat $members [list $pin]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list [$box xCenter] [$box yCenter] [list $pin]]
+            }
+        }
+        foreach group $groups {
+            set members [lindex $group 2]
+            lappend splits [list $::env(HOLD_ECO_CLOCK_BUFFER) {*}[centre $members] \
+                {*}[lmap pin $members {get_full_name $pin}]]
+            incr clock_splits
+        }
     }
     foreach size $sizes {
         puts $handle [list size {*}$size]
@@ -414,7 +445,7 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
 
     close $handle
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins,\
-        [llength $sizes] drivers sized up, [llength $splits] loads split ($clock_splits clock pins),\
+        [llength $sizes] drivers sized up, [llength $splits] loads split ($clock_splits at clock pins),\
         [llength $slew_chains] partition inputs chained, [llength $rehangs] port registers moved,\
         [llength $open_nets] open nets,\
         $chains repeater chains,\
