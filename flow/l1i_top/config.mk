@@ -216,6 +216,13 @@ export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
 
 export HOLD_ECO_MARGIN       = 5
+# Paths from a partition output (hold) and into a partition input (setup,
+# by SLVT twins) keep the room that flat timing takes back inside the
+# partition, whose view carries no derate (run 41: 17.5 and 20.4 ps).
+export HOLD_ECO_PARTITION_MARGIN   = 25
+# Paths from input ports: the flow read them 5.5 ps better than sign-off
+export HOLD_ECO_PORT_MARGIN        = 13
+export TWIN_ECO_PARTITION_SETUP_PS = 30
 export HOLD_ECO_SLEW_MARGIN  = 10
 export HOLD_ECO_SIZE_SLEW_PS = 240
 export TWIN_ECO_HOLD_PS      = 10

@@ -33,24 +33,61 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_route_hold.spef
-    read_spef $::env(RESULTS_DIR)/5_route_hold.spef
+    # Where a sign-off run has judged this very database, its own extraction
+    # of the corner is read instead (HOLD_ECO_FAST_SPEF): the flow's
+    # extraction read FF hold up to 5 ps better than sign-off's (run 41:
+    # -0.3 against -5.0 ps, and four of sign-off's nine misses above the
+    # margin). The flow's own serves the apply session's repair_design.
+    if {[info exists ::env(HOLD_ECO_FAST_SPEF)]} {
+        read_spef $::env(HOLD_ECO_FAST_SPEF)
+    } else {
+        read_spef $::env(RESULTS_DIR)/5_route_hold.spef
+    }
 
     # Each miss with the input pins of its path, from the endpoint back
+    # Paths from a partition output are held to HOLD_ECO_PARTITION_MARGIN:
+    # the partition's view carries no derate on the paths inside it, and
+    # flat timing read such a path 17.5 ps short of hold at FF where the
+    # top's sign-off passed it (run 41, u_cluster3's miss_addr[13] into
+    # u_miss_arbiter.west_line[13]). Their slack is written less the
+    # difference of the two margins, so that the choice takes the larger.
+    # Paths from an input port are held to HOLD_ECO_PORT_MARGIN: this
+    # session read them 5.5 ps better than sign-off, whose port budgets
+    # count from the tree (run 41: +0.5 against -5.0 ps into
+    # u_upload_table.launch_span_1[9]).
+    set misses [dict create]
+    set outputs [get_pins -of_objects [get_cells -filter "ref_name == l1i_partition"] \
+        -filter "direction == output"]
+    foreach {kind objects margin} [list {} {} $::env(HOLD_ECO_MARGIN) \
+            -through $outputs $::env(HOLD_ECO_PARTITION_MARGIN) \
+            -from [all_inputs -no_clocks] $::env(HOLD_ECO_PORT_MARGIN)] {
+        set offset [expr {$margin - $::env(HOLD_ECO_MARGIN)}]
+        set options [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $margin]
+        if {$kind ne ""} {
+            lappend options $kind $objects
+        }
+        foreach path [find_timing_paths {*}$options] {
+            set endpoint [get_property $path endpoint]
+            if {[get_property $endpoint is_port]} continue
+            if {[get_property [get_cells -of_objects $endpoint] is_macro]} continue
+            set slack [expr {[get_property $path slack] - $offset}]
+            set name [get_full_name $endpoint]
+            if {[dict exists $misses $name] && [lindex [dict get $misses $name] 0] <= $slack} continue
+            set pins {}
+            foreach point [lreverse [get_property $path points]] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+                if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+                lappend pins [get_full_name $pin]
+            }
+            dict set misses $name [list $slack $pins]
+        }
+    }
     set handle [open $miss_list w]
     set count 0
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 \
-        -endpoint_path_count 1 -slack_max $::env(HOLD_ECO_MARGIN)] {
-        set endpoint [get_property $path endpoint]
-        if {[get_property $endpoint is_port]} continue
-        if {[get_property [get_cells -of_objects $endpoint] is_macro]} continue
-        set pins {}
-        foreach point [lreverse [get_property $path points]] {
-            set pin [get_property $point pin]
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
-            if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-            lappend pins [get_full_name $pin]
-        }
-        puts $handle [list [get_full_name $endpoint] [get_property $path slack] $pins]
+    dict for {name miss} $misses {
+        puts $handle [list $name {*}$miss]
         incr count
     }
     close $handle
@@ -133,7 +170,11 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
         utl::error FLW 1012 "The ECO's choice needs a session with CORNERS=slow alone."
     }
     set_propagated_clock [all_clocks]
-    read_spef $::env(RESULTS_DIR)/5_route_hold.spef
+    if {[info exists ::env(HOLD_ECO_SLOW_SPEF)]} {
+        read_spef $::env(HOLD_ECO_SLOW_SPEF)
+    } else {
+        read_spef $::env(RESULTS_DIR)/5_route_hold.spef
+    }
 
     # HB1xp67 adds about 9 ps at FF and 25 at SS, HB2xp67 18 and 50, HB4xp67
     # 50 and 150. The smallest cell that covers the miss is taken while the

@@ -60,6 +60,21 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
         dict set candidates [get_full_name $cell] $cell
     }
 }
+# Paths into a partition input are held to TWIN_ECO_PARTITION_SETUP_PS of
+# setup slack: the partition's view carries no derate on the paths inside
+# it, and flat timing read the fill bus into u_cluster0's and u_cluster4's
+# fill_unit data_write_data registers 20.4 ps short at SS where the top's
+# sign-off passed them (run 41).
+set inputs [get_pins -of_objects [get_cells -filter "ref_name == l1i_partition"] \
+    -filter "direction == input"]
+foreach path [find_timing_paths -path_delay max -corner slow -through $inputs -group_path_count 2000 \
+        -endpoint_path_count 1 -slack_max $::env(TWIN_ECO_PARTITION_SETUP_PS)] {
+    foreach point [get_property $path points] {
+        set cell [get_cells -of_objects [get_property $point pin]]
+        if {[get_property $cell is_macro]} continue
+        dict set candidates [get_full_name $cell] $cell
+    }
+}
 foreach net [get_nets -hierarchical *] {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} continue
