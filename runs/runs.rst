@@ -54,6 +54,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 38   l1i_top        7204c4e       GDS, whole run     +2.4       0           -20.2     0         0 (0)  6,830 um2
 39   l1i_top        7204c4e       GDS, whole run     +1.7       0           -13.2     0         0 (0)  6,835 um2
 40   l1i_top        7204c4e       GDS, whole run     +2.3       0           -28.5     0         0 (0)  6,835 um2
+41   l1i_top        7204c4e       GDS, whole run     +1.0       0           -5.0      0         0 (0)  6,666 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -106,7 +107,10 @@ run 38's routed database a third round, with the hold misses found at FF
 alone, and is judged by a whole sign-off run; its routed picture is
 ``l1i_top_routed.png``. Run 40 gives run 39's routed database a fourth
 round, which routed run 39's open clock leaf again, judged by a whole
-sign-off run.
+sign-off run. Run 41 gives run 40's routed database a fifth round with the
+ECO stage of commit d5f54e2 (slew held to each pin's limit, far loads split
+to a buffer of their own, slow clock pins given a leaf buffer, port
+registers moved to a nearer leaf), judged by a whole sign-off run.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
