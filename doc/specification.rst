@@ -389,7 +389,7 @@ A wire along the whole strip, about 800 um, takes 400 to 500 ps at the slow
 corner even when buffered. Every bus between the east column and the
 partitions therefore runs each leg from a register, and a signal that crosses
 the strip ends in a register or at most in the select of one, never in logic
-that decides something and sends it on (section 9.3). The fill bus already
+that decides something and sends it on (section 9.4). The fill bus already
 does so. It has no ready, its header and data leave the east column from
 registers, and the slice takes them straight from those registers, so it
 needs no further stage.
@@ -648,6 +648,16 @@ the gap between the corners, so on run 38 the ``clk_ctl`` mean ended
 +19.9 ps from the ``clk`` mean at SS and -33.9 ps at FF. Wire in the chain,
 which scales less between the corners, would close that gap, and is not
 built.
+
+The register tree's level-5 branches 18 and 19 read 60 to 70 ps after the
+mean once routed, and the L2 response registers on them broke the port skew
+limit (run 40: 59.6 ps at FF at ``u_predecode.beat_tag[4]``). A port
+register more than 45 ps from the ``clk`` mean at FF is therefore moved in
+the routed ECO to a leaf of the register tree within 25 um that brings it
+within that figure, when the paths that it launches keep their hold margin
+at the earlier clock. A register clock pin whose leaf the ECO routed again
+with a detour gets a leaf buffer of its own beside it, and so do the other
+clock pins of that leaf, so that the leaf's registers stay alike in delay.
 
 The filter banks hang on the register tree about 50 ps ahead of the
 registers, for their hold requirement, as the partition's banks do.
@@ -916,7 +926,29 @@ functional data and its paths are declared false for that reason. The reset
 pins of the top are asynchronous, so they are held to a 300 ps maximum delay
 into their synchronisers, without a hold check.
 
-9.3 Long paths
+9.3 Margins at the partition edge
+---------------------------------
+
+The partition's timing views carry no derate on the paths inside the
+partition, while flat timing derates them, so a path across a partition
+edge reads about 20 ps worse flat than in the top's sign-off on the views.
+On run 41 flat timing read setup 20.4 ps short into the fill unit's data
+registers, through the partition's input hold cells, and hold 17.5 ps short
+from a ``miss_addr`` output into the miss arbiter. The top's routed ECO
+therefore holds the margins below. The flow's own timing session read hold
+on paths from the top's input ports 5.5 ps better than sign-off, whose port
+budgets count from the tree, and those paths get the margin as well.
+
+====================================  ======================
+Paths                                 Margin held in the ECO
+====================================  ======================
+From a partition output, hold         25 ps
+Into a partition input, setup         30 ps
+From a top input port, hold           13 ps
+Others, hold                          5 ps
+====================================  ======================
+
+9.4 Long paths
 --------------
 
 The paths below are expected to set the clock. Each fits the 1.0 ns cycle by
@@ -1207,7 +1239,7 @@ slot 4 while it holds the line in state REQ or WAIT without poison. Rules 3
 and 4 concern the port's own slot and are unchanged. At most one unpoisoned
 entry of a partition holds a line, slot 4 included. The compare with slot 4
 runs beside the other four in cycle a+2 and adds one input to the merge and
-replay terms of the tag-compare path (section 9.3). The invalidation probe
+replay terms of the tag-compare path (section 9.4). The invalidation probe
 compares slot 4 with the other busy entries in its cycle P (section 3.7).
 
 Slot 4 carries a promoted flag, cleared when the slot is allocated. The flag
