@@ -48,14 +48,14 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36, 40
+     - runs 24, 30, 36, 42
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 36's whole run: drop, routing, clocks, DRC, LVS and levels pass
        (SIGNOFF OPEN); open on setup (-43.8 ps), hold (-19.2 ps) and slew
-       (95 pins). Run 40 (the register tree centred, section 5.2, and four
-       rounds of the routed ECO): setup, routing, LVS, drop and levels
-       pass; hold -28.5 ps at FF on 12 endpoints, 39 slew pins, port skew
-       51.9 to 59.6 ps and 5 clock pins at 198.4 ps at TT.
+       (95 pins). Run 42 (the register tree centred, section 5.2, and six
+       rounds of the routed ECO): setup, clocks, routing, LVS, drop and
+       levels pass; hold -2.5 ps at FF on 1 endpoint and 13 slew pins on
+       one net.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -1103,41 +1103,44 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - Run 40's whole run passes setup, routing, LVS, parasitics, DRC and
-       the drop; slack (hold), electrical and clocks are open.
-     - 36, 40
+     - Run 42's whole run passes setup, clocks, routing, LVS, parasitics,
+       DRC and the drop; slack (hold) and electrical are open.
+     - 36, 42
    * - Top IR drop
-     - Closed by the grid of section 7.2: 0.75% and 0.76% on run 36. The
-       figures hold only if the chip grid lands a via stack on every M7
-       strap at the rows of section 7.2.
-     - 33, 36
+     - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
+       42. The figures hold only if the chip grid lands a via stack on
+       every M7 strap at the rows of section 7.2.
+     - 33, 36, 42
    * - Top slack
-     - Setup passes at every corner. Hold -28.5 ps at FF on 12 endpoints,
-       at a class table clock leaf that the last ECO round routed again
-       (run 39: -13.2 ps on 7 endpoints at the upload inputs).
-     - 39, 40
+     - Setup passes at every corner. Hold -2.5 ps at FF on 1 endpoint,
+       from the upload input ``up_launch_count[3]`` (run 41: -5.0 ps on 9
+       endpoints from input ports; run 40: -28.5 ps on 12).
+     - 40, 41, 42
    * - Top electrical
-     - 39 pins over the slew limit at SS, worst 462.4 ps, and one partition
-       fill data input at 248.7 ps against the views' 150 ps.
-     - 40
+     - 13 pins over the slew limit at SS, worst 367.5 ps, all loads of one
+       net that the last ECO round routed again (run 41: one partition
+       fill data input at 162.5 ps against the views' 150 ps).
+     - 41, 42
    * - Top clocks
-     - Port skew 51.9 ps at SS, 56.7 ps at TT and 59.6 ps at FF (limit 50
-       ps) at ``u_predecode.beat_tag[4]``; 5 clock pins at 198.4 ps at TT
-       (limit 60 ps) on the leaf routed again.
-     - 40
+     - Pass on run 42: port skew at most 49.0 ps at FF at
+       ``u_predecode.beat_tag[3]`` (limit 50 ps), clock pins at most
+       52.7 ps at TT (limit 60 ps).
+     - 40, 42
    * - Top levels and record
      - The top has no recorded sign-off row and no whole run on run 30.
      - 24, 30
    * - Flat timing
-     - FAIL on run 40: setup -22.3 ps on 115 endpoints at the partitions'
-       fill data registers, hold -28.5 ps (run 36: -51.3 ps and -19.2 ps).
-     - 36, 40
+     - FAIL on run 42: setup -10.1 ps on 96 endpoints at the partitions'
+       fill data registers, hold -6.7 ps on 4 (run 40: -22.3 ps and
+       -28.5 ps). Paths across a partition edge keep the margins of the
+       Dentil-L1I specification, section 9.3.
+     - 40, 42
    * - Clock balance
-     - On run 40 the partition clock pins' spread (11.3 ps at SS, 14.0 ps at
-       FF) and the partitions' register mean (within 15.1 ps) pass;
-       ``clk_ctl`` is 21.3 ps late at SS and 33.1 ps early at FF (limits
+     - On run 42 the partition clock pins' spread (11.8 ps at SS, 11.7 ps
+       at FF) and the partitions' register mean (within 12.8 ps) pass;
+       ``clk_ctl`` is 21.5 ps late at SS and 32.9 ps early at FF (limits
        30 ps).
-     - 40
+     - 42
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added

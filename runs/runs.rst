@@ -55,6 +55,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 39   l1i_top        7204c4e       GDS, whole run     +1.7       0           -13.2     0         0 (0)  6,835 um2
 40   l1i_top        7204c4e       GDS, whole run     +2.3       0           -28.5     0         0 (0)  6,835 um2
 41   l1i_top        7204c4e       GDS, whole run     +1.0       0           -5.0      0         0 (0)  6,666 um2
+42   l1i_top        7204c4e       GDS, whole run     +4.8       0           -2.5      0         0 (0)  6,675 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -110,7 +111,11 @@ round, which routed run 39's open clock leaf again, judged by a whole
 sign-off run. Run 41 gives run 40's routed database a fifth round with the
 ECO stage of commit d5f54e2 (slew held to each pin's limit, far loads split
 to a buffer of their own, slow clock pins given a leaf buffer, port
-registers moved to a nearer leaf), judged by a whole sign-off run.
+registers moved to a nearer leaf), judged by a whole sign-off run. Run 42
+gives run 41's routed database a sixth round with the stage of commit
+39b3c2e (leaf buffers for every register of a slow leaf, the margins at
+the partition edge and at input ports), chosen on run 41's sign-off
+extraction and judged by a whole sign-off run.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -18,32 +18,33 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The best judged top is run 40: run 37's placement and centred clock tree,
-routed, then four rounds of the routed ECO stage with the trunk trim and
-SLVT twins after the last three (RTL of 7204c4e; the rounds ran the ECO
-stage of commits a28ea70, 47828a5, 9e89ed5 and 93e9015 in turn). Its whole
-sign-off run passes setup at every corner, routing, LVS, DRC, the static
-drop (0.75% on VDD, 0.76% on VSS) and levels, and leaves hold -28.5 ps at
-FF on 12 endpoints, 39 pins over the slew limit at SS, port skew of 51.9 to
-59.6 ps at one L2 response register (limit 50 ps) and 5 clock pins at
-198.4 ps at TT (limit 60 ps). The hold and clock-pin misses sit at one
-class table clock leaf that the fourth round routed again, with 65 ps of
-wire, to close the open leaf of run 39. Run 39, one round earlier, had hold
--13.2 ps on 7 endpoints and 114 slew pins with that leaf open. Run 36, on
-the old tree, missed setup by 43.8 ps on 25 endpoints and hold by 19.2 ps
-on 204.
+The best judged top is run 42: run 37's placement and centred clock tree,
+routed, then six rounds of the routed ECO stage with the trunk trim and
+SLVT twins after the last five (RTL of 7204c4e; the last two rounds ran
+the ECO stage of commits d5f54e2 and 39b3c2e). Its whole sign-off run
+passes setup at every corner, clocks (port skew and clock-pin slew),
+routing, LVS, DRC, the static drop (0.76%) and levels. It leaves hold
+-2.5 ps at FF on 1 endpoint from an upload input port, and 13 pins over
+the slew limit at SS (worst 367.5 ps), all loads of one net that its round
+routed again beside a changed cell. Run 41, one round earlier, had hold
+-5.0 ps on 9 endpoints, 1 slew pin and 4 clock pins over 60 ps. Run 40 had
+hold -28.5 ps, 39 slew pins and port skew of 59.6 ps.
 
 Each round of the routed ECO stage routes its changed nets and their
 neighbours again, and some come back much longer in the crowded east column
 (run 37's round took setup from +13.4 to -134.8 ps at one fill bus
-register). SLVT twins after each round, which need no routing, took it back
-to +2.4 ps (run 38). The trunk's legs are routed unequally, so the
-partition clock pins spread 34 ps on run 37. A threshold trim of the trunk
-buffers, chosen from one table for each corner, brought the spread to 11.3
-ps at SS and 14.1 ps at FF (run 39). The flow's sessions that load both
-corners read the FF clock trees up to 10 ps off a session of the fast
-corner alone, as sign-off times it, so the hold misses are now found in a
-session of their own (specification section 5, runs 38 and 39).
+register). SLVT twins after each round, which need no routing, take that
+back (run 38: +2.4 ps; run 42: from -23.2 to +4.0 ps in the flow's
+reading). The trunk's legs are routed unequally, and a threshold trim of
+the trunk buffers, chosen from one table for each corner, keeps the
+partition clock pins within 12 ps (runs 39 to 42). Nets that no driver
+size mends get a buffer for their far loads, the registers of a leaf with
+a slow clock pin get leaf buffers, and port registers far from the clock
+mean move to a nearer leaf (runs 41 and 42, specification section 5). The
+partition's views carry no derate inside the partition, so paths across
+its edge keep the margins of specification section 9.3, which took flat
+timing from -20.4 to -10.1 ps of setup and from -17.5 to -6.7 ps of hold
+(runs 41 and 42).
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
@@ -57,34 +58,37 @@ misses setup by 87.7 ps, hold by 32.5 ps and the slew limit on 19 pins, with
 13 router markers. The base's routed ECO was started on it, and the system
 stopped that run for want of memory while another top's router ran; it was
 not run again. Run 32 predates the new grid and the views' input slew
-limit, so the final top has to be built again on both.
+limit. The final top was built again to global route on both, and was not
+routed, since its router and the base's ECO rounds do not fit in memory
+together. The flow's settings have changed since, so make builds it again
+from synthesis.
 
 ## Targets and results
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 40's whole
-run (ECO stage of commit 93e9015 on run 37, RTL of 7204c4e) or run 36's
-(flow of commit 9bf4562) where they name it, from run 30 (flow and RTL of
-commit 8d3c0bb) and from run 24's whole run (flow of commit b496701) for
-the rest, or the project's own checks (flat timing and targets on run 40's
-layout, the scan shift on run 26's) where so marked. The bench, mutant and coverage figures come from
+7b72882, RTL of be906c8). The top figures are sign-off's from run 42's whole
+run (ECO stage of commit 39b3c2e on run 41, RTL of 7204c4e), from the runs
+that they name, from run 30 (flow and RTL of commit 8d3c0bb) and from run
+24's whole run (flow of commit b496701) for the rest, or the project's own
+checks (flat timing and targets on run 42's layout, the scan shift on run
+26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top passes at every corner (run 40; run 36 -43.8 ps on 25 endpoints); flat -22.3 ps on 115 endpoints (own check, run 40) | runs 21, 36, 40 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -28.5 ps on 12 endpoints (run 40; run 39 -13.2 ps on 7, run 36 -19.2 ps on 204); flat -28.5 ps on 74 endpoints (own check, run 40) | runs 21, 36, 39, 40 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.3 ps after (SS, passes) and 33.1 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 40 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top +4.8 ps, passes at every corner (run 42; run 36 -43.8 ps on 25 endpoints); flat -10.1 ps on 96 endpoints (own check, run 42; run 40 -22.3 ps) | runs 21, 36, 42 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -2.5 ps on 1 endpoint (run 42; run 41 -5.0 ps on 9, run 40 -28.5 ps on 12); flat -6.7 ps on 4 endpoints (own check, run 42; run 40 -28.5 ps) | runs 21, 40, 41, 42 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.5 ps after (SS, passes) and 32.9 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 42 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
-| Port skew | 50 ps at port registers | partition passes; top 51.9 ps at SS, 59.6 ps at FF on one L2 response register (run 40; run 36 passes) | runs 21, 36, 40 |
+| Port skew | 50 ps at port registers | partition passes; top passes, 41.1 ps at SS and 49.0 ps at FF at `u_predecode.beat_tag[3]` (run 42; run 40 59.6 ps at FF) | runs 21, 40, 42 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (run 40; run 39 had one clock leaf open) | runs 21, 39, 40 |
-| SLVT share | at most 25% | partition 0.1%, top 3.3% | runs 21, 40 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 40; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 40 |
-| Slew, load | library limits | partition passes; top 39 pins over at SS, worst 462.4 ps, and 5 clock pins at 198.4 ps at TT (run 40; run 39: 114 pins; run 36: 95) | runs 21, 36, 40 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (runs 40 to 42; run 39 had one clock leaf open) | runs 21, 39, 42 |
+| SLVT share | at most 25% | partition 0.1%, top 3.4% | runs 21, 42 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 42; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 42 |
+| Slew, load | library limits | partition passes; top 13 pins over at SS, worst 367.5 ps, on one net; clock pins pass, worst 52.7 ps at TT (run 42; run 41: 1 pin; run 40: 39 pins and 5 clock pins at 198.4 ps) | runs 21, 40, 41, 42 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -112,25 +116,20 @@ for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's hold (-28.5 ps at FF on 12 endpoints), slew (39 pins) and clocks
-(5 clock pins at 198.4 ps at TT on one class table leaf, port skew 51.9 to
-59.6 ps at one L2 response register), from run 40's whole run (SIGNOFF FAIL
-only because its pending rows still named run 39's open leaf; with the rows
-of run 40, routing, LVS and parasitics pass in a run of their own, and
-slack, electrical and clocks are open); flat timing on run 40
-(setup -22.3 ps on 115 endpoints at the partitions' fill data inputs, hold
--28.5 ps); and `clk_ctl` at FF in the targets check (-33.1 ps, limit 30
-ps), which threshold swaps cannot close because the delay chain scales more
+the top's hold (-2.5 ps at FF on 1 endpoint) and slew (13 pins on one
+net), from run 42's whole run (SIGNOFF FAIL: its clocks passed, so the
+clocks row that it still had failed for excusing nothing, and the row is
+now removed; slack and electrical are open); flat timing on run 42 (setup
+-10.1 ps on 96 endpoints at the partitions' fill data inputs, hold -6.7 ps
+on 4); and `clk_ctl` at FF in the targets check (-32.9 ps, limit 30 ps),
+which threshold swaps cannot close because the delay chain scales more
 between the corners than the register tree. The routed ECO still chooses
 each change on the timing before the round, and its routing of neighbours'
-nets lengthens some of them. The register tree's level-5 branches 18 and
-19 read about 60 to 70 ps after the mean once routed, which the clock tree
-step does not yet foresee. The fixes of commits 794e249 and 1d6bc9a (a
-moved register's clock net routed again; the flow's barred cells barred in
-the ECO session, so repair_design no longer resizes registers) came after
-run 40 and have not been run. The final top must be built again on the new grid, the new clock
-tree and final partition views with the input slew limit, then go through
-the routed ECO and a whole sign-off run. The hand-off views of both
+nets lengthens some of them; the flow's own session reads hold from input
+ports about 5.5 ps better than sign-off. The final top must be routed on
+the new grid, the new clock tree and the final partition views with the
+input slew limit, then go through the routed ECO and a whole sign-off
+run. The hand-off views of both
 revisions were not gathered; the top's LEF and its Liberty views at three
 corners were written from run 36 by the steps of `top-abstract`. The top's
 own logic is 81% over its planned cell count. The partition level's nine
