@@ -105,8 +105,7 @@ Run 38 continues run 37's routed database with twins after its round, a
 second round, the trunk trim and twins again, judged by a whole sign-off
 run that failed on one open clock leaf and on port skew. Run 39 gives
 run 38's routed database a third round, with the hold misses found at FF
-alone, and is judged by a whole sign-off run; its routed picture is
-``l1i_top_routed.png``. Run 40 gives run 39's routed database a fourth
+alone, and is judged by a whole sign-off run. Run 40 gives run 39's routed database a fourth
 round, which routed run 39's open clock leaf again, judged by a whole
 sign-off run. Run 41 gives run 40's routed database a fifth round with the
 ECO stage of commit d5f54e2 (slew held to each pin's limit, far loads split
@@ -115,7 +114,8 @@ registers moved to a nearer leaf), judged by a whole sign-off run. Run 42
 gives run 41's routed database a sixth round with the stage of commit
 39b3c2e (leaf buffers for every register of a slow leaf, the margins at
 the partition edge and at input ports), chosen on run 41's sign-off
-extraction and judged by a whole sign-off run.
+extraction and judged by a whole sign-off run; its routed picture is
+``l1i_top_routed.png``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.
