@@ -48,14 +48,13 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36, 42
+     - runs 24, 30, 36, 43
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 36's whole run: drop, routing, clocks, DRC, LVS and levels pass
        (SIGNOFF OPEN); open on setup (-43.8 ps), hold (-19.2 ps) and slew
-       (95 pins). Run 42 (the register tree centred, section 5.2, and six
-       rounds of the routed ECO): setup, clocks, routing, LVS, drop and
-       levels pass; hold -2.5 ps at FF on 1 endpoint and 13 slew pins on
-       one net.
+       (95 pins). Run 43 (the register tree centred, section 5.2, and seven
+       rounds of the routed ECO): setup, clocks, electrical, routing, LVS,
+       drop and levels pass; hold -2.2 ps at FF on 1 endpoint.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
@@ -1103,24 +1102,25 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - Run 42's whole run passes setup, clocks, routing, LVS, parasitics,
-       DRC and the drop; slack (hold) and electrical are open.
-     - 36, 42
+     - Run 43's whole run passes setup, clocks, electrical, routing, LVS,
+       parasitics, DRC and the drop; slack (hold) is open.
+     - 36, 43
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
        42. The figures hold only if the chip grid lands a via stack on
        every M7 strap at the rows of section 7.2.
      - 33, 36, 42
    * - Top slack
-     - Setup passes at every corner. Hold -2.5 ps at FF on 1 endpoint,
-       from the upload input ``up_launch_count[3]`` (run 41: -5.0 ps on 9
-       endpoints from input ports; run 40: -28.5 ps on 12).
-     - 40, 41, 42
+     - Setup passes at every corner. Hold -2.2 ps at FF on 1 endpoint,
+       ``u_upload_table.launch_span_1[9]`` from the upload input
+       ``up_launch_count[6]`` (run 42: -2.5 ps from bit 3; run 41: -5.0 ps
+       on 9 endpoints from input ports; run 40: -28.5 ps on 12).
+     - 40 to 43
    * - Top electrical
-     - 13 pins over the slew limit at SS, worst 367.5 ps, all loads of one
-       net that the last ECO round routed again (run 41: one partition
-       fill data input at 162.5 ps against the views' 150 ps).
-     - 41, 42
+     - Passes on run 43 (run 42: 13 pins over the slew limit at SS on one
+       net; run 41: one partition fill data input at 162.5 ps against the
+       views' 150 ps).
+     - 41 to 43
    * - Top clocks
      - Pass on run 42: port skew at most 49.0 ps at FF at
        ``u_predecode.beat_tag[3]`` (limit 50 ps), clock pins at most
@@ -1130,17 +1130,17 @@ views of the base revision.
      - The top has no recorded sign-off row and no whole run on run 30.
      - 24, 30
    * - Flat timing
-     - FAIL on run 42: setup -10.1 ps on 96 endpoints at the partitions'
-       fill data registers, hold -6.7 ps on 4 (run 40: -22.3 ps and
+     - FAIL on run 43: setup -10.9 ps on 103 endpoints inside the
+       partitions, worst a fill unit data register, hold -5.7 ps on 3 (run 40: -22.3 ps and
        -28.5 ps). Paths across a partition edge keep the margins of the
        Dentil-L1I specification, section 9.3.
-     - 40, 42
+     - 40, 43
    * - Clock balance
-     - On run 42 the partition clock pins' spread (11.8 ps at SS, 11.7 ps
-       at FF) and the partitions' register mean (within 12.8 ps) pass;
-       ``clk_ctl`` is 21.5 ps late at SS and 32.9 ps early at FF (limits
+     - On run 43 the partition clock pins' spread (11.8 ps at SS, 11.7 ps
+       at FF) and the partitions' register mean (within 12.6 ps) pass;
+       ``clk_ctl`` is 21.8 ps late at SS and 32.5 ps early at FF (limits
        30 ps).
-     - 42
+     - 43
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added

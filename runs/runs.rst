@@ -56,6 +56,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 40   l1i_top        7204c4e       GDS, whole run     +2.3       0           -28.5     0         0 (0)  6,835 um2
 41   l1i_top        7204c4e       GDS, whole run     +1.0       0           -5.0      0         0 (0)  6,666 um2
 42   l1i_top        7204c4e       GDS, whole run     +4.8       0           -2.5      0         0 (0)  6,675 um2
+43   l1i_top        7204c4e       GDS, whole run     +3.8       0           -2.2      0         0 (0)  6,675 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -115,7 +116,9 @@ gives run 41's routed database a sixth round with the stage of commit
 39b3c2e (leaf buffers for every register of a slow leaf, the margins at
 the partition edge and at input ports), chosen on run 41's sign-off
 extraction and judged by a whole sign-off run; its routed picture is
-``l1i_top_routed.png``.
+``l1i_top_routed.png``. Run 43 gives run 42's routed database a seventh
+round with the same stage, chosen on run 42's sign-off extraction, judged
+by a whole sign-off run that was started without the top's pending rows.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the sign-off's ``record`` check compares later runs with
 it.

@@ -18,17 +18,18 @@ built from the patches in `eco/` with the base's pins, pin order and outline,
 gives SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants
 100% and 95%). Both have their figures in `runs/signoff.csv`.
 
-The best judged top is run 42: run 37's placement and centred clock tree,
-routed, then six rounds of the routed ECO stage with the trunk trim and
-SLVT twins after the last five (RTL of 7204c4e; the last two rounds ran
-the ECO stage of commits d5f54e2 and 39b3c2e). Its whole sign-off run
-passes setup at every corner, clocks (port skew and clock-pin slew),
-routing, LVS, DRC, the static drop (0.76%) and levels. It leaves hold
--2.5 ps at FF on 1 endpoint from an upload input port, and 13 pins over
-the slew limit at SS (worst 367.5 ps), all loads of one net that its round
-routed again beside a changed cell. Run 41, one round earlier, had hold
--5.0 ps on 9 endpoints, 1 slew pin and 4 clock pins over 60 ps. Run 40 had
-hold -28.5 ps, 39 slew pins and port skew of 59.6 ps.
+The best judged top is run 43: run 37's placement and centred clock tree,
+routed, then seven rounds of the routed ECO stage with SLVT twins after
+each and the trunk trim after the second to the sixth (RTL of 7204c4e; the
+fifth round ran the ECO stage of commit d5f54e2, the sixth and seventh
+that of commit 39b3c2e). Its whole sign-off run passes setup at every corner, clocks (port
+skew and clock-pin slew), electrical (slew and load), routing, LVS, DRC,
+the static drop (0.76%) and levels. It leaves one hold miss, -2.2 ps at FF
+at one upload table register that paths from several upload input bits
+reach. Run 42, one round earlier, had hold -2.5 ps on 1 endpoint and 13
+slew pins. Run 41 had hold -5.0 ps on 9 endpoints, 1 slew pin and 4 clock
+pins over 60 ps. Run 40 had hold -28.5 ps, 39 slew pins and port skew of
+59.6 ps.
 
 Each round of the routed ECO stage routes its changed nets and their
 neighbours again, and some come back much longer in the crowded east column
@@ -67,19 +68,19 @@ from synthesis.
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 42's whole
-run (ECO stage of commit 39b3c2e on run 41, RTL of 7204c4e), from the runs
+7b72882, RTL of be906c8). The top figures are sign-off's from run 43's whole
+run (ECO stage of commit 39b3c2e on run 42, RTL of 7204c4e), from the runs
 that they name, from run 30 (flow and RTL of commit 8d3c0bb) and from run
 24's whole run (flow of commit b496701) for the rest, or the project's own
-checks (flat timing and targets on run 42's layout, the scan shift on run
+checks (flat timing and targets on run 43's layout, the scan shift on run
 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top +4.8 ps, passes at every corner (run 42; run 36 -43.8 ps on 25 endpoints); flat -10.1 ps on 96 endpoints (own check, run 42; run 40 -22.3 ps) | runs 21, 36, 42 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -2.5 ps on 1 endpoint (run 42; run 41 -5.0 ps on 9, run 40 -28.5 ps on 12); flat -6.7 ps on 4 endpoints (own check, run 42; run 40 -28.5 ps) | runs 21, 40, 41, 42 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.5 ps after (SS, passes) and 32.9 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 42 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top passes at every corner (runs 42 and 43; run 36 -43.8 ps on 25 endpoints); flat -10.9 ps on 103 endpoints (own check, run 43; run 42 -10.1 ps, run 40 -22.3 ps) | runs 21, 36, 42, 43 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top -2.2 ps on 1 endpoint (run 43; run 42 -2.5 ps on 1, run 41 -5.0 ps on 9, run 40 -28.5 ps on 12); flat -5.7 ps on 3 endpoints (own check, run 43; run 42 -6.7 ps, run 40 -28.5 ps) | runs 21, 40, 41, 42, 43 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.8 ps after (SS, passes) and 32.5 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 43 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
 | Port skew | 50 ps at port registers | partition passes; top passes, 41.1 ps at SS and 49.0 ps at FF at `u_predecode.beat_tag[3]` (run 42; run 40 59.6 ps at FF) | runs 21, 40, 42 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
@@ -88,7 +89,7 @@ checks (flat timing and targets on run 42's layout, the scan shift on run
 | Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (runs 40 to 42; run 39 had one clock leaf open) | runs 21, 39, 42 |
 | SLVT share | at most 25% | partition 0.1%, top 3.4% | runs 21, 42 |
 | Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 42; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 42 |
-| Slew, load | library limits | partition passes; top 13 pins over at SS, worst 367.5 ps, on one net; clock pins pass, worst 52.7 ps at TT (run 42; run 41: 1 pin; run 40: 39 pins and 5 clock pins at 198.4 ps) | runs 21, 40, 41, 42 |
+| Slew, load | library limits | partition passes; top passes, clock pins too (run 43; run 42: 13 pins on one net; run 41: 1 pin; run 40: 39 pins and 5 clock pins at 198.4 ps) | runs 21, 40, 41, 42, 43 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -111,19 +112,20 @@ that `scan_en` and `test_mode` hold steady across capture, seen to fail on a
 bad case; the constraints of both modes and both levels; the partition,
 signed off (run 21) with its LEF and Liberty views written one corner a
 session; the final revision's partition, signed off (run 28) with its views;
-the top's clocks (run 30: port skew, clock-pin slew and tree); the own checks
+the top's setup, clocks and electrical checks on its routed layout, with
+routing, LVS, DRC and the static drop (run 43); the own checks
 for flat timing and for the targets that sign-off does not measure (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-the top's hold (-2.5 ps at FF on 1 endpoint) and slew (13 pins on one
-net), from run 42's whole run (SIGNOFF FAIL: its clocks passed, so the
-clocks row that it still had failed for excusing nothing, and the row is
-now removed; slack and electrical are open); flat timing on run 42 (setup
--10.1 ps on 96 endpoints at the partitions' fill data inputs, hold -6.7 ps
-on 4); and `clk_ctl` at FF in the targets check (-32.9 ps, limit 30 ps),
-which threshold swaps cannot close because the delay chain scales more
-between the corners than the register tree. The routed ECO still chooses
+the top's hold (-2.2 ps at FF on 1 endpoint), from run 43's whole run,
+which was started without the top's pending rows so that a clean run would
+pass (SIGNOFF FAIL on slack alone; with the row back, a run of slack and
+electrical alone reads slack open and electrical passed); flat timing on
+run 43 (setup -10.9 ps on 103 endpoints inside the partitions, worst a
+fill unit data register behind a fill data input, hold -5.7 ps on 3); and `clk_ctl` at FF in the targets check
+(-32.5 ps, limit 30 ps), which threshold swaps cannot close because the
+delay chain scales more between the corners than the register tree. The routed ECO still chooses
 each change on the timing before the round, and its routing of neighbours'
 nets lengthens some of them; the flow's own session reads hold from input
 ports about 5.5 ps better than sign-off. The final top must be routed on
