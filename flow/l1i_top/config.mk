@@ -216,6 +216,9 @@ export SLEW_ECO_LIMIT_PS     = 300
 export SLEW_ECO_CLOCK_PS     = 60
 
 export HOLD_ECO_MARGIN       = 5
+# Paths from up to this many startpoints into each missing endpoint are
+# mended in a round, each its own miss (hold_eco.tcl)
+export HOLD_ECO_END_PATHS    = 16
 # Paths from a partition output (hold) and into a partition input (setup,
 # by SLVT twins) keep the room that flat timing takes back inside the
 # partition, whose view carries no derate (run 41: 17.5 and 20.4 ps).

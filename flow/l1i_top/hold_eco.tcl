@@ -55,6 +55,14 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
     # session read them 5.5 ps better than sign-off, whose port budgets
     # count from the tree (run 41: +0.5 against -5.0 ps into
     # u_upload_table.launch_span_1[9]).
+    # Each startpoint's worst path to a missing endpoint is a miss of its
+    # own (up to HOLD_ECO_END_PATHS of them an endpoint). With the worst
+    # path alone, a round's delay cell on that path's own branch left the
+    # next startpoint's path the shortest: u_upload_table.launch_span_1[9]
+    # missed in runs 41 to 43 from up_launch_count bits 7, 3 and 6 in turn,
+    # and on run 43 eight of its ten bits' paths lay within the port margin.
+    # The misses are written worst first, so that a later path through a
+    # pin that already has a cell counts as covered by it.
     set misses [dict create]
     set outputs [get_pins -of_objects [get_cells -filter "ref_name == l1i_partition"] \
         -filter "direction == output"]
@@ -62,7 +70,8 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
             -through $outputs $::env(HOLD_ECO_PARTITION_MARGIN) \
             -from [all_inputs -no_clocks] $::env(HOLD_ECO_PORT_MARGIN)] {
         set offset [expr {$margin - $::env(HOLD_ECO_MARGIN)}]
-        set options [list -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        set options [list -path_delay min -group_path_count 4000 \
+            -endpoint_path_count $::env(HOLD_ECO_END_PATHS) -unique_paths_to_endpoint \
             -slack_max $margin]
         if {$kind ne ""} {
             lappend options $kind $objects
@@ -73,7 +82,8 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
             if {[get_property [get_cells -of_objects $endpoint] is_macro]} continue
             set slack [expr {[get_property $path slack] - $offset}]
             set name [get_full_name $endpoint]
-            if {[dict exists $misses $name] && [lindex [dict get $misses $name] 0] <= $slack} continue
+            set key [list $name [get_full_name [get_property $path startpoint]]]
+            if {[dict exists $misses $key] && [lindex [dict get $misses $key] 1] <= $slack} continue
             set pins {}
             foreach point [lreverse [get_property $path points]] {
                 set pin [get_property $point pin]
@@ -81,18 +91,20 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
                 if {[get_property [get_cells -of_objects $pin] is_macro]} continue
                 lappend pins [get_full_name $pin]
             }
-            dict set misses $name [list $slack $pins]
+            dict set misses $key [list $name $slack $pins]
         }
     }
     set handle [open $miss_list w]
     set count 0
-    dict for {name miss} $misses {
-        puts $handle [list $name {*}$miss]
+    set ends {}
+    foreach miss [lsort -real -index 1 [dict values $misses]] {
+        puts $handle $miss
+        dict set ends [lindex $miss 0] 1
         incr count
     }
     close $handle
-    utl::info FLW 1011 "$count hold misses within $::env(HOLD_ECO_MARGIN) ps at FF,\
-        worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+    utl::info FLW 1011 "[dict size $ends] hold misses within their margin at FF, by $count\
+        paths from their startpoints, worst [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 
     # Port registers far from the clk register mean
     # Sign-off holds each register at the end of a port path within 50 ps of
