@@ -285,8 +285,13 @@ include flow/l1i_top/final.mk
 # integration. Built, never committed.
 HANDOFF_DIR = build/handoff/base
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
 handoff: partition-final partition-abstract top-final top-abstract
+	$(MAKE) --no-print-directory handoff-views
+
+# Gathering alone, from the folders that PARTITION_DIR and TOP_WORK name and
+# the sign-off runs in build/signoff/LEVEL
+handoff-views:
 	@status=0; \
 	for level in l1i_partition l1i_top; do \
 	  if [ $$level = l1i_partition ]; then results=$(PARTITION_DIR); else results=$(TOP_RESULTS); fi; \
@@ -300,6 +305,7 @@ handoff: partition-final partition-abstract top-final top-abstract
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $$out/ || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "FAIL handoff: a view is missing (run make signoff first)"; fi; \
+	[ $$status -ne 0 ] || (cd $(HANDOFF_DIR) && sha256sum */* > MANIFEST.sha256) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

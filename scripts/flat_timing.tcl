@@ -342,6 +342,20 @@ if {[catch {
     }
 
     # ------------------------------------------------------------------------
+    # Flow stage on the loaded session
+    # ------------------------------------------------------------------------
+    # The top's flat ECO (flow/l1i_top/flat_eco.tcl) chooses its swaps in
+    # this session, and gives no verdict.
+    set stage [setting FLAT_STAGE_SCRIPT ""]
+    if {$stage ne ""} {
+        if {[llength $failures]} {
+            error "session incomplete for $stage: [join $failures {; }]"
+        }
+        source $stage
+        exit 0
+    }
+
+    # ------------------------------------------------------------------------
     # Timing
     # ------------------------------------------------------------------------
     set unit [sta::unit_scale_abbrev_suffix time]

@@ -75,13 +75,16 @@ $(FINAL_TOP_STEPS): final-partition-views
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: final-top-signoff final-handoff
+.PHONY: final-top-signoff final-handoff final-handoff-views
 final-top-signoff:
 	signoff run signoff/l1i_top_final.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_top_final
 
 # The view set of the base's handoff, from both final levels, their final
 # sign-off runs and the patched copy's SDC
 final-handoff: final-top final-top-abstract
+	$(MAKE) --no-print-directory final-handoff-views
+
+final-handoff-views:
 	@status=0; \
 	for level in l1i_partition l1i_top; do \
 	  if [ $$level = l1i_partition ]; then results=$(FINAL_PARTITION_DIR); else results=$(FINAL_TOP_RESULTS); fi; \
@@ -97,4 +100,5 @@ final-handoff: final-top final-top-abstract
 	if [ $$status -ne 0 ]; then \
 	  echo "FAIL final-handoff: a view is missing (run make final-signoff and final-top-signoff first)"; \
 	fi; \
+	[ $$status -ne 0 ] || (cd $(FINAL_HANDOFF_DIR) && sha256sum */* > MANIFEST.sha256) || status=1; \
 	exit $$status

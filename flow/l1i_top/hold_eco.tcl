@@ -94,6 +94,26 @@ if {[info exists ::env(HOLD_ECO_MISSES)]} {
             dict set misses $key [list $name $slack $pins]
         }
     }
+    # Flat timing's misses
+    # Flat timing read u_miss_arbiter.east_hold_line[0][13] 3.9 ps short of
+    # hold at FF, from u_cluster6's miss_addr[13], where this session passed
+    # it by the partition margin (run 43). The flat ECO's list of such paths
+    # (HOLD_ECO_FLAT_MISSES, from flat_eco.tcl) joins at their flat slack.
+    if {[info exists ::env(HOLD_ECO_FLAT_MISSES)]} {
+        if {![file readable $::env(HOLD_ECO_FLAT_MISSES)]} {
+            utl::error FLW 1019 "No flat miss list $::env(HOLD_ECO_FLAT_MISSES)"
+        }
+        set flat_handle [open $::env(HOLD_ECO_FLAT_MISSES)]
+        foreach line [split [string trim [read $flat_handle]] "\n"] {
+            if {$line eq ""} continue
+            lassign $line name start slack pins
+            set key [list $name $start]
+            if {[dict exists $misses $key] && [lindex [dict get $misses $key] 1] <= $slack} continue
+            dict set misses $key [list $name $slack $pins]
+        }
+        close $flat_handle
+    }
+
     set handle [open $miss_list w]
     set count 0
     set ends {}

@@ -62,7 +62,7 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
   $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl $(TOP_HOOKS)/hold_eco.tcl \
   $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/trunk_trim.tcl $(TOP_HOOKS)/port_registers.tcl \
-  $(TOP_HOOKS)/repeaters.tcl,))
+  $(TOP_HOOKS)/repeaters.tcl $(TOP_HOOKS)/flat_eco.tcl scripts/flat_timing.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -83,6 +83,26 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha $(TOP_PLACED)
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sha $(TOP_RESULTS)/4_cts.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_1_grt
+
+# The flat ECO times the routed top with the partition's netlist and
+# extraction, and swaps thresholds on the top's cells of the paths that miss
+# there (flat_eco.tcl).
+TOP_LOGS = $(TOP_WORK)/logs/asap7/l1i_top/base
+TOP_FLAT_ECO = FLAT_STAGE_SCRIPT=$(TOP_HOOKS)/flat_eco.tcl FLAT_ECO_DIR=$(TOP_RESULTS) FLAT_MODE=func \
+    FLAT_OUT_DIR=$(TOP_RESULTS)/flat_eco FLOW_HOME=$(FLOW_HOME) \
+    FLAT_TOP_NETLIST=$(TOP_RESULTS)/5_route_flat.v FLAT_TOP_SPEF=$(TOP_RESULTS)/5_route_flat.spef \
+    FLAT_PARTITION_NETLIST=$(abspath $(PARTITION_DIR))/6_final.v \
+    FLAT_PARTITION_SPEF=$(abspath $(PARTITION_DIR))/6_final.spef
+
+# The netlist and extraction of the routed top, and the flat hold misses
+# on them (5_10_flat_holds.txt, 5_10_flat_misses.txt)
+define top_flat_holds
+	TWIN_ECO_EXPORT=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_10_flat_export_$(1)
+	$(TOP_FLAT_ECO) FLAT_ECO_STEP=holds FLAT_CORNER=fast \
+	    sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/flat_timing.tcl \
+	    > $(TOP_LOGS)/5_10_flat_holds_$(1).log 2>&1
+endef
 
 # Each ECO round routes its changes again. The routed trunk is trimmed to
 # balance after it (trunk_trim.tcl), and the nets that come back longer are
@@ -117,6 +137,31 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$$round || exit 1; \
 	done
+	$(call top_flat_holds,1)
+	if [ -s $(TOP_RESULTS)/5_10_flat_misses.txt ]; then \
+	  HOLD_ECO_FLAT_MISSES=$(TOP_RESULTS)/5_10_flat_misses.txt HOLD_ECO_MISSES=1 $(TOP_FLOW) \
+	    DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_6_hold_misses_flat || exit 1; \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_6_route_eco_flat || exit 1; \
+	  for try in 1 2 3; do \
+	    HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	      RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_flat_$$try && break; \
+	    [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
+	  done; \
+	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl \
+	    RUN_LOG_NAME_STEM=5_8_twin_eco_flat || exit 1; \
+	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_flat || exit 1; \
+	fi
+	$(call top_flat_holds,2)
+	for step in choose:slow settle:fast; do \
+	  $(TOP_FLAT_ECO) FLAT_ECO_STEP=$${step%:*} FLAT_CORNER=$${step#*:} \
+	    sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/flat_timing.tcl \
+	    > $(TOP_LOGS)/5_10_flat_$${step%:*}.log 2>&1 || exit 1; \
+	done
+	TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(TOP_RESULTS)/5_10_flat_eco.txt $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	    run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_10_flat_swap
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish

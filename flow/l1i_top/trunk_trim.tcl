@@ -58,6 +58,13 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
         }
     }
     set chain_cells [lsort -dictionary $chain_cells]
+    set routed_chain {R 0 SL 0}
+    foreach cell_name $chain_cells {
+        set master [[[[ord::get_db_block] findInst $cell_name] getMaster] getName]
+        if {[regexp {_ASAP7_75t_(R|SL)$} $master -> flavour]} {
+            dict incr routed_chain $flavour
+        }
+    }
 
     # Sum over both corners of the pins' spread and of how far the spread,
     # the partitions' register mean, the clk_ctl register mean and each
@@ -71,14 +78,26 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
         set report {}
         foreach corner $corners {
             set values [dict get $base $corner]
+            # Each change adds count times the difference of two rows. A
+            # chain buffer's rows are taken against its LVT one.
+            set changes {}
             dict for {name master} $state {
-                set count 1
-                if {[string is integer -strict [lindex $master 1]]} {
-                    lassign $master master count
+                if {$name eq "chain"} {
+                    foreach flavour {R SL} {
+                        lappend changes chain $flavour L \
+                            [expr {[dict get $master $flavour] - [dict get $::routed_chain $flavour]}]
+                    }
+                } else {
+                    lappend changes $name $master "" 1
                 }
+            }
+            foreach {name master from count} $changes {
                 if {![dict exists $moves $name $master]} continue
                 set delta [dict get $moves $name $master $corner]
                 set routed [dict get $base $corner]
+                if {$from ne ""} {
+                    set routed [dict get $moves $name $from $corner]
+                }
                 set values [lmap value $values after $delta before $routed {
                     expr {$value + $count * ($after - $before)}
                 }]
@@ -111,11 +130,17 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
     }
 
     # Greedy choice
-    # The state maps each swapped trunk cell to its master, and the chain's
-    # first buffer to a master and how many of the chain take it. Each step
+    # The state maps each swapped trunk cell to its master, and the chain to
+    # how many of its buffers take RVT and how many SLVT. Both flavours are
+    # needed there: one RVT buffer moved clk_ctl by +2.3 ps at FF and +7.4
+    # ps at SS, one SLVT buffer by -0.8 and -3.7 ps (run 43), so that only
+    # a mix brings it later at FF without bringing it later at SS. Each step
     # takes the one change that lowers the cost most, until none lowers it
     # by 0.5 ps.
     set state [dict create]
+    if {[dict exists $moves chain R] && [dict exists $moves chain SL] && [dict exists $moves chain L]} {
+        dict set state chain $routed_chain
+    }
     lassign [trim_cost $state] cost before
     while {1} {
         set best_cost $cost
@@ -123,18 +148,19 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
         dict for {name options} $moves {
             dict for {master values} $options {
                 set trials {}
-                if {$name in $chain_cells} {
-                    set count 0
-                    if {[dict exists $state $name] && [lindex [dict get $state $name] 0] eq $master} {
-                        set count [lindex [dict get $state $name] 1]
-                    }
-                    foreach next [list [expr {$count + 1}] [expr {$count - 1}]] {
-                        if {$next < 0 || $next > [llength $chain_cells]} continue
-                        set trial [dict remove $state $name]
-                        if {$next > 0} {
-                            dict set trial $name [list $master $next]
+                if {$name eq "chain"} {
+                    # Steps of both flavours at once, since either alone
+                    # raises the cost at one corner
+                    if {$master ne "R"} continue
+                    set counts [dict get $state chain]
+                    foreach slow_step {-1 0 1} {
+                        foreach fast_step {-2 -1 0 1 2} {
+                            set next [list R [expr {[dict get $counts R] + $slow_step}] \
+                                SL [expr {[dict get $counts SL] + $fast_step}]]
+                            if {$next eq $counts || [dict get $next R] < 0 || [dict get $next SL] < 0 \
+                                    || [dict get $next R] + [dict get $next SL] > [llength $chain_cells]} continue
+                            lappend trials [dict replace $state chain $next]
                         }
-                        lappend trials $trial
                     }
                 } else {
                     lappend trials [dict replace $state $name $master] [dict remove $state $name]
@@ -156,18 +182,35 @@ if {[info exists ::env(TRUNK_TRIM_APPLY)]} {
     # Swaps
     set handle [open $trim_list w]
     set swapped 0
+    set swaps {}
     dict for {name master} $state {
-        set names [list $name]
-        if {$name in $chain_cells} {
-            lassign $master master count
-            set names [lrange $chain_cells 0 [expr {$count - 1}]]
+        if {$name ne "chain"} {
+            lappend swaps $name $master
+            continue
         }
-        foreach cell_name $names {
-            [[ord::get_db_block] findInst $cell_name] swapMaster [[ord::get_db] findMaster $master]
-            puts $handle [list $cell_name $master]
-            utl::info FLW 1007 "$cell_name to $master"
-            incr swapped
+        # The chain's first buffers take RVT, the next ones SLVT, the rest LVT
+        set index 0
+        foreach cell_name $chain_cells {
+            if {$index < [dict get $master R]} {
+                set flavour R
+            } elseif {$index < [dict get $master R] + [dict get $master SL]} {
+                set flavour SL
+            } else {
+                set flavour L
+            }
+            incr index
+            set current [[[[ord::get_db_block] findInst $cell_name] getMaster] getName]
+            regsub {_ASAP7_75t_(L|R|SL)$} $current "_ASAP7_75t_$flavour" wanted
+            if {$wanted ne $current} {
+                lappend swaps $cell_name $wanted
+            }
         }
+    }
+    foreach {cell_name master} $swaps {
+        [[ord::get_db_block] findInst $cell_name] swapMaster [[ord::get_db] findMaster $master]
+        puts $handle [list $cell_name $master]
+        utl::info FLW 1007 "$cell_name to $master"
+        incr swapped
     }
     close $handle
     utl::info FLW 1008 "$swapped trunk cells swapped, expected from the tables:\
@@ -245,8 +288,8 @@ proc arrivals {} {
     return $values
 }
 
-# Candidates: the halves, pairs and taps, the first buffer of the chain,
-# and the leaves of the followed port registers with their drivers
+# Candidates: the halves, pairs and taps, and the leaves of the followed
+# port registers with their drivers
 set candidates [get_cells {clk_trunk_half* clk_trunk_pair* clk_tap*}]
 set leaves {}
 foreach name $port_registers {
@@ -261,14 +304,24 @@ foreach name $port_registers {
         }
     }
 }
-set chain_cells {}
-foreach cell [get_cells clk_ctl_delay*] {
-    lappend chain_cells [get_full_name $cell]
-}
-lappend candidates [get_cells [lindex [lsort -dictionary $chain_cells] 0]]
+# The chain's buffers are alike, so one from its middle stands for all of
+# them, in each flavour. The swaps do not add up exactly: run 43's table
+# gave -28.3 ps for nine RVT and twelve SLVT buffers at FF, and the session
+# read -30.4 ps. Every round takes its table again.
+set chain_cells [lsort -dictionary [lmap chain_cell [get_cells clk_ctl_delay*] {get_full_name $chain_cell}]]
 
 set handle [open $::env(RESULTS_DIR)/5_8_trunk_trim_$corner.txt w]
 puts $handle [list routed {} [arrivals]]
+set chain_sample [get_cells [lindex $chain_cells [expr {[llength $chain_cells] / 2}]]]
+set master [get_property $chain_sample ref_name]
+if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} {
+    utl::error FLW 1018 "clk_ctl's delay chain ends in $master, which has no threshold flavours"
+}
+foreach other {L R SL} {
+    replace_cell $chain_sample $stem$other
+    puts $handle [list chain $other [arrivals]]
+}
+replace_cell $chain_sample $master
 foreach cell $candidates {
     set master [get_property $cell ref_name]
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem flavour]} continue

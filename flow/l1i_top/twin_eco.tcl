@@ -13,6 +13,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set twin_list $::env(RESULTS_DIR)/5_8_twin_eco.txt
+if {[info exists ::env(TWIN_ECO_LIST)]} {
+    set twin_list $::env(TWIN_ECO_LIST)
+}
+
+# Netlist and extraction for the flat ECO (flat_eco.tcl)
+# The kit has one extraction model, which serves both corners.
+if {[info exists ::env(TWIN_ECO_EXPORT)]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_route_flat.spef
+    write_verilog $::env(RESULTS_DIR)/5_route_flat.v -remove_cells [find_physical_only_masters]
+    exit
+}
 
 if {[info exists ::env(TWIN_ECO_APPLY)]} {
     set handle [open $twin_list]
@@ -28,7 +41,7 @@ if {[info exists ::env(TWIN_ECO_APPLY)]} {
         incr swapped
     }
     close $handle
-    utl::info FLW 994 "$swapped cells swapped to SLVT"
+    utl::info FLW 994 "$swapped cells swapped from [file tail $twin_list]"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     exit
 }
