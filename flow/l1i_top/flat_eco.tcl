@@ -9,7 +9,9 @@
 # threshold flavour, which keeps every footprint, pin and wire: SLVT on the
 # setup misses, the next slower flavour on the hold misses. Each step is
 # sourced by scripts/flat_timing.tcl in a session of one corner
-# (FLAT_ECO_STEP). "holds" (fast) lists the hold misses with their cells,
+# (FLAT_ECO_STEP). "sizes" (slow) sizes up weak drivers on the setup
+# misses' paths for the routed ECO. "holds" (fast) lists the hold misses
+# with their cells,
 # and, for the routed ECO (hold_eco.tcl), the paths below
 # FLAT_ECO_ROUTE_PS with their input pins.
 # "choose" (slow) takes the twins and keeps each slower cell whose setup
@@ -29,6 +31,7 @@ if {$eco_dir eq "" || ![file isdirectory $eco_dir]} {
 set route_goal  [setting FLAT_ECO_ROUTE_PS 0]
 set holds_file  $eco_dir/5_10_flat_holds.txt
 set route_file  $eco_dir/5_10_flat_misses.txt
+set size_file   $eco_dir/5_10_flat_sizes.txt
 set choice_file $eco_dir/5_10_flat_choice.txt
 set swap_file   $eco_dir/5_10_flat_eco.txt
 
@@ -110,9 +113,27 @@ proc pin_slack {cell side} {
     return $worst
 }
 
-proc endpoint_slack {endpoint} {
-    set path [lindex [find_timing_paths -path_delay min -to [get_pins $endpoint] -group_path_count 1] 0]
+proc endpoint_slack {endpoint {side min}} {
+    set path [lindex [find_timing_paths -path_delay $side -to [get_pins $endpoint] -group_path_count 1] 0]
     return [expr {$path eq "" ? 1e9 : [get_property $path slack]}]
+}
+
+# Larger buffers and inverters of the same flavour
+proc larger {master} {
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind drive fast flavour]} {
+        return {}
+    }
+    set sizes [dict get {BUF {3 4f 6f 8 12f} INV {3 4 6 8}} $kind]
+    set found {}
+    foreach size $sizes {
+        if {[string trimright $size f] > $drive} {
+            set other ${kind}x${size}_ASAP7_75t_$flavour
+            if {[get_lib_cells -quiet */$other] ne ""} {
+                lappend found $other
+            }
+        }
+    }
+    return $found
 }
 
 proc sequential {master} {
@@ -120,6 +141,48 @@ proc sequential {master} {
 }
 
 switch -- $step {
+    sizes {
+        # Weak drivers on the setup misses' paths, for the routed ECO: each
+        # buffer or inverter takes the smallest larger size that gains the
+        # endpoint within 1 ps of the best size, if that is at least 2 ps. On run 43 a BUFx2 drove 23 fF of
+        # the east fill bus at a 117 ps slew into u_cluster4's fill data.
+        set before [worst max]
+        set handle [open $size_file w]
+        set sized {}
+        foreach path [path_pins [find_timing_paths -path_delay max -group_path_count 2000 \
+                -endpoint_path_count 1 -slack_max $setup_goal]] {
+            set endpoint [lindex $path 0]
+            foreach name [path_cells [lindex $path 2]] {
+                if {$name in $sized} continue
+                set master [get_property [get_cells $name] ref_name]
+                set floor [expr {[endpoint_slack $endpoint max] + 2}]
+                set trials {}
+                foreach other [larger $master] {
+                    replace_cell [get_cells $name] $other
+                    lappend trials $other [endpoint_slack $endpoint max]
+                }
+                set top [tcl::mathfunc::max $floor {*}[dict values $trials]]
+                set best ""
+                foreach {other slack} $trials {
+                    if {$slack > $floor && $slack >= $top - 1} {
+                        set best $other
+                        break
+                    }
+                }
+                if {$best eq ""} {
+                    replace_cell [get_cells $name] $master
+                    continue
+                }
+                replace_cell [get_cells $name] $best
+                lappend sized $name
+                puts $handle [list size $name $best]
+            }
+        }
+        close $handle
+        puts "FLAT ECO sizes: [llength $sized] drivers sized up; before: setup $before ps;\
+            after: setup [worst max] ps"
+    }
+
     holds {
         # Every startpoint's worst path into each hold miss
         set handle [open $holds_file w]
@@ -248,22 +311,26 @@ switch -- $step {
             lappend kept $line
         }
 
-        # Slower cells that no miss needs go back, last chosen first
-        proc misses_met {endpoints goal} {
-            foreach endpoint $endpoints {
-                if {[endpoint_slack $endpoint] < $goal} {
-                    return 0
-                }
-            }
-            return 1
+        # Slower cells that no miss needs go back, last chosen first: one
+        # goes back if no miss then falls below its slack with the cell, or
+        # below the goal
+        proc endpoint_slacks {endpoints} {
+            return [lmap endpoint $endpoints {endpoint_slack $endpoint}]
         }
         set final {}
         set returned 0
         foreach line [lreverse $kept] {
             lassign $line kind name master original
-            if {$kind eq "slow" && [misses_met $endpoints $hold_goal]} {
+            if {$kind eq "slow"} {
+                set with [endpoint_slacks $endpoints]
                 replace_cell [get_cells $name] $original
-                if {[misses_met $endpoints $hold_goal]} {
+                set needed 0
+                foreach before $with after [endpoint_slacks $endpoints] {
+                    if {$after < min($before, $hold_goal) - 0.05} {
+                        set needed 1
+                    }
+                }
+                if {!$needed} {
                     incr returned
                     continue
                 }
@@ -290,6 +357,6 @@ switch -- $step {
     }
 
     default {
-        error "FLAT_ECO_STEP must be holds, choose or settle, not '$step'"
+        error "FLAT_ECO_STEP must be sizes, holds, choose or settle, not '$step'"
     }
 }

@@ -516,7 +516,26 @@ if {![info exists ::env(HOLD_ECO_APPLY)]} {
         puts $handle [list nudge $inst_name]
     }
 
+    # Weak drivers that flat timing sizes up (flat_eco.tcl), where this
+    # session left their cells alone
+    set flat_sizes 0
+    if {[info exists ::env(HOLD_ECO_FLAT_SIZES)]} {
+        if {![file readable $::env(HOLD_ECO_FLAT_SIZES)]} {
+            utl::error FLW 1020 "No flat size list $::env(HOLD_ECO_FLAT_SIZES)"
+        }
+        set taken_cells [concat [dict keys $twins] [lmap size $sizes {lindex $size 0}]]
+        set flat_handle [open $::env(HOLD_ECO_FLAT_SIZES)]
+        foreach line [split [string trim [read $flat_handle]] "\n"] {
+            lassign $line kind name master
+            if {$kind ne "size" || $name in $taken_cells} continue
+            puts $handle [list size $name $master]
+            incr flat_sizes
+        }
+        close $flat_handle
+    }
+
     close $handle
+    utl::info FLW 1021 "$flat_sizes drivers sized up for flat timing"
     utl::info FLW 984 "$chosen delay cells, [dict size $twins] SLVT twins,\
         [llength $sizes] drivers sized up, [llength $splits] loads split ($clock_splits at clock pins),\
         [llength $slew_chains] partition inputs chained, [llength $rehangs] port registers moved,\

@@ -94,14 +94,16 @@ TOP_FLAT_ECO = FLAT_STAGE_SCRIPT=$(TOP_HOOKS)/flat_eco.tcl FLAT_ECO_DIR=$(TOP_RE
     FLAT_PARTITION_NETLIST=$(abspath $(PARTITION_DIR))/6_final.v \
     FLAT_PARTITION_SPEF=$(abspath $(PARTITION_DIR))/6_final.spef
 
-# The netlist and extraction of the routed top, and the flat hold misses
-# on them (5_10_flat_holds.txt, 5_10_flat_misses.txt)
-define top_flat_holds
+# The routed top's netlist and extraction (pass), and a step of the flat
+# ECO on them (step, corner, pass)
+define top_flat_export
 	TWIN_ECO_EXPORT=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_10_flat_export_$(1)
-	$(TOP_FLAT_ECO) FLAT_ECO_STEP=holds FLAT_CORNER=fast \
+endef
+define top_flat_step
+	$(TOP_FLAT_ECO) FLAT_ECO_STEP=$(1) FLAT_CORNER=$(2) \
 	    sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/flat_timing.tcl \
-	    > $(TOP_LOGS)/5_10_flat_holds_$(1).log 2>&1
+	    > $(TOP_LOGS)/5_10_flat_$(1)_$(3).log 2>&1
 endef
 
 # Each ECO round routes its changes again. The routed trunk is trimmed to
@@ -137,13 +139,22 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$$round || exit 1; \
 	done
-	$(call top_flat_holds,1)
-	if [ -s $(TOP_RESULTS)/5_10_flat_misses.txt ]; then \
+	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco
+
+# The flat round alone, on the routed database as it stands
+TOP_FLAT_ROUND = 1
+
+.PHONY: top-flat-eco
+top-flat-eco:
+	$(call top_flat_export,1)
+	$(call top_flat_step,sizes,slow,1)
+	$(call top_flat_step,holds,fast,1)
+	if [ -s $(TOP_RESULTS)/5_10_flat_misses.txt ] || [ -s $(TOP_RESULTS)/5_10_flat_sizes.txt ]; then \
 	  HOLD_ECO_FLAT_MISSES=$(TOP_RESULTS)/5_10_flat_misses.txt HOLD_ECO_MISSES=1 $(TOP_FLOW) \
 	    DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_6_hold_misses_flat || exit 1; \
-	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_6_route_eco_flat || exit 1; \
+	  HOLD_ECO_FLAT_SIZES=$(TOP_RESULTS)/5_10_flat_sizes.txt $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	    CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_route_eco_flat || exit 1; \
 	  for try in 1 2 3; do \
 	    HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	      RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_flat_$$try && break; \
@@ -154,12 +165,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_flat || exit 1; \
 	fi
-	$(call top_flat_holds,2)
-	for step in choose:slow settle:fast; do \
-	  $(TOP_FLAT_ECO) FLAT_ECO_STEP=$${step%:*} FLAT_CORNER=$${step#*:} \
-	    sta -no_init -no_splash -threads $(TOP_CORES) -exit scripts/flat_timing.tcl \
-	    > $(TOP_LOGS)/5_10_flat_$${step%:*}.log 2>&1 || exit 1; \
-	done
+	$(call top_flat_export,2)
+	$(call top_flat_step,holds,fast,2)
+	$(call top_flat_step,choose,slow,2)
+	$(call top_flat_step,settle,fast,2)
 	TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(TOP_RESULTS)/5_10_flat_eco.txt $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	    run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_10_flat_swap
 
