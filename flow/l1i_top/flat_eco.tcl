@@ -325,8 +325,8 @@ switch -- $step {
                 set with [endpoint_slacks $endpoints]
                 replace_cell [get_cells $name] $original
                 set needed 0
-                foreach before $with after [endpoint_slacks $endpoints] {
-                    if {$after < min($before, $hold_goal) - 0.05} {
+                foreach slack_with $with slack_without [endpoint_slacks $endpoints] {
+                    if {$slack_without < min($slack_with, $hold_goal) - 0.05} {
                         set needed 1
                     }
                 }
