@@ -197,7 +197,8 @@ switch -- $step {
                 set inputs {}
                 foreach pin_data [lreverse $pins] {
                     lassign $pin_data name is_port direction
-                    if {$is_port || $direction ne "input" || [string first / $name] >= 0} continue
+                    set cell_name [string range $name 0 [expr {[string last / $name] - 1}]]
+                    if {$is_port || $direction ne "input" || [string first / $cell_name] >= 0} continue
                     if {[get_property [get_cells -of_objects [get_pins $name]] is_macro]} continue
                     lappend inputs $name
                 }
