@@ -57,6 +57,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 41   l1i_top        7204c4e       GDS, whole run     +1.0       0           -5.0      0         0 (0)  6,666 um2
 42   l1i_top        7204c4e       GDS, whole run     +4.8       0           -2.5      0         0 (0)  6,675 um2
 43   l1i_top        7204c4e       GDS, whole run     +3.8       0           -2.2      0         0 (0)  6,675 um2
+44   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -118,7 +119,10 @@ the partition edge and at input ports), chosen on run 41's sign-off
 extraction and judged by a whole sign-off run; its routed picture is
 ``l1i_top_routed.png``. Run 43 gives run 42's routed database a seventh
 round with the same stage, chosen on run 42's sign-off extraction, judged
-by a whole sign-off run that was started without the top's pending rows.
+by a whole sign-off run that was started without the top's pending rows. Run
+44 gives run 43's routed database an eighth round, with the stage of
+commit 567cd1b, which mends every startpoint's path into a hold miss; its
+whole run gives SIGNOFF PASS and wrote the top's rows of ``signoff.csv``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
-partition of run 21, the sign-off's ``record`` check compares later runs with
-it.
+partition of run 21, the final partition of run 28 and the top of run 44.
+The sign-off's ``record`` check compares later runs with them.

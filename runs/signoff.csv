@@ -31,3 +31,20 @@ l1i_partition-final,setup_slack_ns,0.006764
 l1i_partition-final,synth_cells,22747
 l1i_partition-final,timed_endpoints,17340
 l1i_partition-final,wire_length_um,264985
+l1i_top,bench_cycles,12885
+l1i_top,bench_filter_lookups_per_cycle,0.5
+l1i_top,bench_hit_latency_cycles,5
+l1i_top,bench_hit_ops_per_cycle,4
+l1i_top,cell_area_um2,6676.14
+l1i_top,core_area_um2,181037
+l1i_top,die_area_um2,183414
+l1i_top,excepted_endpoints,8
+l1i_top,exceptions,14
+l1i_top,hold_slack_ns,0.000847
+l1i_top,max_delays_ns,0.3
+l1i_top,period_ns,1
+l1i_top,power_mw,529.287
+l1i_top,setup_slack_ns,0.00221
+l1i_top,synth_cells,29033
+l1i_top,timed_endpoints,43115
+l1i_top,wire_length_um,945064
