@@ -33,7 +33,10 @@ run 09 inside it. Runs 24 and 30, routed tops of the committed flow with run
 the other top figures of these notes have not yet been taken from them, and
 the open items of section 12 name their runs. Run 36 is the committed flow
 with the top grid of section 7.2 and the partition views' input slew limit
-(section 2.2). The state of each level is given below.
+(section 2.2). Run 44, eight routed ECO rounds on run 37, is the signed-off
+top whose views are handed over. The status below and section 12 take its
+figures, and the other sections name the older runs that theirs come from.
+The state of each level is given below.
 
 .. list-table::
    :header-rows: 1
@@ -48,18 +51,19 @@ with the top grid of section 7.2 and the partition views' input slew limit
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 30, 36, 43
+     - runs 24, 36, 44
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
-       Run 36's whole run: drop, routing, clocks, DRC, LVS and levels pass
-       (SIGNOFF OPEN); open on setup (-43.8 ps), hold (-19.2 ps) and slew
-       (95 pins). Run 43 (the register tree centred, section 5.2, and seven
-       rounds of the routed ECO): setup, clocks, electrical, routing, LVS,
-       drop and levels pass; hold -2.2 ps at FF on 1 endpoint.
+       Run 36's whole run: open on setup, hold and slew. Run 44 (the
+       register tree centred, section 5.2, and eight rounds of the routed
+       ECO): SIGNOFF PASS in a whole run with ``--record``, setup +2.2 ps
+       at SS, hold +0.8 ps at SS and +3.2 ps at FF.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
 
-The top level is therefore not signed off, and its views are preliminary.
+Both levels are signed off. The project's own flat timing across the
+hierarchy and its check of the clock targets still fail on run 44 (section
+12), so the design as a whole is not.
 The pin positions and the outline of both levels are fixed (Dentil-L1I
 specification, section 13).
 
@@ -108,15 +112,16 @@ inputs has changed. The target then copies the views. The parasitics are
 taken from the level's sign-off folder and are not extracted by the target,
 so a whole sign-off run of each level must be made on the same databases
 before the views are gathered. The target does not check that the SPEF
-belongs to the netlist beside it. Today the top's sign-off folder holds the
-extraction of run 13, which belongs to a layout that the committed flow no
-longer produces. When a file is absent, the target copies the others,
-reports ``FAIL handoff: a view is missing`` and fails.
+belongs to the netlist beside it. ``make handoff-views`` gathers alone,
+from the folders that ``PARTITION_DIR`` and ``TOP_WORK`` name. When a file
+is absent, the target copies the others, reports ``FAIL handoff: a view is
+missing`` and fails. Otherwise it writes ``MANIFEST.sha256`` beside the
+two level folders.
 
 Note the following points about the views:
 
-* The partition's Liberty views are written without a driving cell on their
-  inputs, because the top's port buffers drive those pins.
+* The Liberty views of both levels are written without a driving cell on
+  their inputs, because the parent's buffers drive those pins.
 * The views' timing arcs are scalars, so they do not show how a slow edge at
   a partition input slows the partition's input hold cells. Every input pin
   of the views therefore carries ``max_transition : 150`` (ps), which the
@@ -128,10 +133,13 @@ Note the following points about the views:
   library must give the port delays another reference. In run 21 the pins
   chosen were ``u_lookup/plru[15][0]$_DFFE_PP_/CLK`` at SS and
   ``g_buffer[3].u_op_buffer/g_entry[1].pair[123]$_DFF_P_/CLK`` at FF.
-* ``make handoff`` has not been run yet. The top's LEF and its Liberty
-  views at slow, fast and typical were written from run 36, one corner a
-  session, by the steps of ``top-abstract``, and were not gathered. Run 36
-  has not passed sign-off, so these views stay preliminary.
+* The base revision's views were gathered by ``make handoff-views`` from
+  the signed-off databases: the partition of run 21 (its views with the
+  input slew limit) and the top of run 44, whose LEF and Liberty views
+  ``top-abstract`` wrote one corner a session. The SPEF files come from the
+  whole sign-off runs of the same databases. ``make handoff`` itself, which
+  would first rebuild both levels from the committed flow, has not been run
+  whole.
 
 3 Floorplan and pin map
 =======================
@@ -1102,45 +1110,39 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - Run 43's whole run passes setup, clocks, electrical, routing, LVS,
-       parasitics, DRC and the drop; slack (hold) is open.
-     - 36, 43
+     - SIGNOFF PASS on run 44's whole run (29 checks), recorded in
+       ``runs/signoff.csv``.
+     - 43, 44
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
-       42. The figures hold only if the chip grid lands a via stack on
+       44. The figures hold only if the chip grid lands a via stack on
        every M7 strap at the rows of section 7.2.
-     - 33, 36, 42
-   * - Top slack
-     - Setup passes at every corner. Hold -2.2 ps at FF on 1 endpoint,
-       ``u_upload_table.launch_span_1[9]`` from the upload input
-       ``up_launch_count[6]`` (run 42: -2.5 ps from bit 3; run 41: -5.0 ps
-       on 9 endpoints from input ports; run 40: -28.5 ps on 12).
-     - 40 to 43
-   * - Top electrical
-     - Passes on run 43 (run 42: 13 pins over the slew limit at SS on one
-       net; run 41: one partition fill data input at 162.5 ps against the
-       views' 150 ps).
-     - 41 to 43
+     - 33, 36, 44
+   * - Top slack and electrical
+     - Pass on run 44: setup +2.2 ps at SS, hold +0.8 ps at SS and +3.2 ps
+       at FF, no pin over its slew limit (worst 139.4 ps at a partition
+       fill data input against the views' 150 ps). The hold margin is thin.
+     - 40 to 44
    * - Top clocks
-     - Pass on run 42: port skew at most 49.0 ps at FF at
+     - Pass on run 44: port skew at most 48.2 ps at FF at
        ``u_predecode.beat_tag[3]`` (limit 50 ps), clock pins at most
        52.7 ps at TT (limit 60 ps).
-     - 40, 42
-   * - Top levels and record
-     - The top has no recorded sign-off row and no whole run on run 30.
-     - 24, 30
+     - 40, 44
    * - Flat timing
-     - FAIL on run 43: setup -10.9 ps on 103 endpoints inside the
-       partitions, worst a fill unit data register, hold -5.7 ps on 3 (run 40: -22.3 ps and
-       -28.5 ps). Paths across a partition edge keep the margins of the
+     - FAIL on run 44: setup -12.3 ps on 110 endpoints (the east fill bus
+       into the fill unit data registers of ``u_cluster4`` and
+       ``u_cluster5``, behind their input hold cells), hold -3.8 ps on 4
+       (``u_miss_arbiter.east_hold_line[0][13]`` from ``u_cluster6``'s
+       ``miss_addr[13]``, and two upload table registers from upload
+       inputs). Paths across a partition edge keep the margins of the
        Dentil-L1I specification, section 9.3.
-     - 40, 43
+     - 40, 44
    * - Clock balance
-     - On run 43 the partition clock pins' spread (11.8 ps at SS, 11.7 ps
-       at FF) and the partitions' register mean (within 12.6 ps) pass;
-       ``clk_ctl`` is 21.8 ps late at SS and 32.5 ps early at FF (limits
+     - On run 44 the partition clock pins' spread (11.9 ps at SS, 11.7 ps
+       at FF) and the partitions' register mean (within 12.8 ps) pass;
+       ``clk_ctl`` is 21.2 ps late at SS and 33.1 ps early at FF (limits
        30 ps).
-     - 43
+     - 44
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added
@@ -1154,9 +1156,10 @@ views of the base revision.
        chose them.
      - 21
    * - Handoff
-     - ``make handoff`` has not been run. The top's views would come from an
-       unsigned build (section 2.2).
-     - none
+     - The base views were gathered from runs 21 and 44 by ``make
+       handoff-views`` (section 2.2). ``make handoff`` has not been run
+       whole from a clean checkout.
+     - 21, 44
    * - SRAM views
      - Typical views only and no layout. Timing, power and IR drop of the
        macros are estimates (section 10).
