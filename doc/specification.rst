@@ -642,12 +642,16 @@ west partitions' pins were early. After each routed ECO round, the half,
 pair and tap buffers and the buffers of the ``clk_ctl`` delay chain are
 therefore trimmed by threshold swaps (RVT, LVT or SLVT), which keep every
 footprint and wire. The swaps are chosen from one table for each corner,
-read in a session of that corner alone, as sign-off times it. A chain
-buffer swapped to RVT adds about 8 ps at SS and 3 ps at FF, which widens
-the gap between the corners, so on run 38 the ``clk_ctl`` mean ended
-+19.9 ps from the ``clk`` mean at SS and -33.9 ps at FF. Wire in the chain,
-which scales less between the corners, would close that gap, and is not
-built.
+read in a session of that corner alone, as sign-off times it. On run 43's
+database, with sign-off's extraction, one chain buffer swapped from LVT to
+RVT moved the ``clk_ctl`` mean by +7.4 ps at SS and +2.3 ps at FF, and one
+swapped to SLVT by -3.7 ps and -0.8 ps. RVT alone therefore widens the gap
+between the corners, and the mean ended +21.8 ps from the ``clk`` mean at
+SS and -32.5 ps at FF (limit 30 ps). The trim gives the chain both
+flavours, RVT on its first buffers and SLVT on the next, and steps both
+counts at once. The swaps do not add up exactly, so the tables are taken
+again after each trim. Wire in the chain, which scales less between the
+corners, would give room at both corners, and is not built.
 
 The register tree's level-5 branches 18 and 19 read 60 to 70 ps after the
 mean once routed, and the L2 response registers on them broke the port skew
@@ -947,6 +951,19 @@ Into a partition input, setup         30 ps
 From a top input port, hold           13 ps
 Others, hold                          5 ps
 ====================================  ======================
+
+The margins do not cover every path. On run 44 flat timing read setup
+-12.3 ps on 110 endpoints of the east fill bus into two partitions' fill
+unit data registers, where a BUFx2 drove 23 fF at a 117 ps slew ahead of
+the partition's two HB4 input hold cells, and hold -3.8 ps from
+``u_cluster6``'s ``miss_addr[13]`` into the miss arbiter. After the ECO
+rounds the flow therefore times the routed top flat, with the partition's
+netlist and extraction, in one more round. Weak buffers and inverters on
+the flat setup misses are sized up, and the flat hold misses get delay
+cells, in a routed round. The top's cells on the misses that remain then
+take SLVT for setup, or the next slower flavour for hold where their setup
+keeps 30 ps, which needs no routing. The round aims at 5 ps of flat setup
+and 3 ps of flat hold.
 
 9.4 Long paths
 --------------
