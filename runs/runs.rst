@@ -116,13 +116,13 @@ registers moved to a nearer leaf), judged by a whole sign-off run. Run 42
 gives run 41's routed database a sixth round with the stage of commit
 39b3c2e (leaf buffers for every register of a slow leaf, the margins at
 the partition edge and at input ports), chosen on run 41's sign-off
-extraction and judged by a whole sign-off run; its routed picture is
-``l1i_top_routed.png``. Run 43 gives run 42's routed database a seventh
+extraction and judged by a whole sign-off run. Run 43 gives run 42's routed database a seventh
 round with the same stage, chosen on run 42's sign-off extraction, judged
 by a whole sign-off run that was started without the top's pending rows. Run
 44 gives run 43's routed database an eighth round, with the stage of
 commit 567cd1b, which mends every startpoint's path into a hold miss; its
-whole run gives SIGNOFF PASS and wrote the top's rows of ``signoff.csv``.
+whole run gives SIGNOFF PASS and wrote the top's rows of ``signoff.csv``;
+its routed picture is ``l1i_top_routed.png``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the final partition of run 28 and the top of run 44.
 The sign-off's ``record`` check compares later runs with them.
