@@ -59,10 +59,12 @@ misses setup by 87.7 ps, hold by 32.5 ps and the slew limit on 19 pins, with
 13 router markers. The base's routed ECO was started on it, and the system
 stopped that run for want of memory while another top's router ran; it was
 not run again. Run 32 predates the new grid and the views' input slew
-limit. The final top was built again to global route on both, and was not
-routed, since its router and the base's ECO rounds do not fit in memory
-together. The flow's settings have changed since, so make builds it again
-from synthesis.
+limit. The final top was built again from synthesis to global route on
+both, with the flow of commit 567cd1b, and read the same figures as the
+build before (setup -1.6 ps and hold -59.7 ps after the global-route
+repair). It was not routed: its router takes 24 GB and does not fit beside
+the base's ECO rounds (26 GB) or the top's sign-off runs on this 47 GB
+machine, and those took the machine's time.
 
 ## Targets and results
 
