@@ -33,8 +33,9 @@ run 09 inside it. Runs 24 and 30, routed tops of the committed flow with run
 the other top figures of these notes have not yet been taken from them, and
 the open items of section 12 name their runs. Run 36 is the committed flow
 with the top grid of section 7.2 and the partition views' input slew limit
-(section 2.2). Run 44, eight routed ECO rounds on run 37, is the signed-off
-top whose views are handed over. The status below and section 12 take its
+(section 2.2). Run 46, eight routed ECO rounds on run 37 and the trim of
+``clk_ctl``'s delay chain, is the signed-off top whose views are handed
+over. The status below and section 12 take its
 figures, and the other sections name the older runs that theirs come from.
 The state of each level is given below.
 
@@ -51,19 +52,21 @@ The state of each level is given below.
        ``--record`` after an earlier whole run whose only failures were two
        pending rows that no longer excused anything.
    * - ``l1i_top``
-     - runs 24, 36, 44
+     - runs 24, 36, 44, 46
      - Run 24's whole run: clean in routing, DRC and LVS, open on IR drop.
        Run 36's whole run: open on setup, hold and slew. Run 44 (the
        register tree centred, section 5.2, and eight rounds of the routed
-       ECO): SIGNOFF PASS in a whole run with ``--record``, setup +2.2 ps
-       at SS, hold +0.8 ps at SS and +3.2 ps at FF.
+       ECO): SIGNOFF PASS in a whole run and in a ``--release`` run. Run
+       46 (run 44 with the ``clk_ctl`` chain trimmed): SIGNOFF PASS in a
+       whole run with ``--record``, setup +2.2 ps at SS, hold +0.8 ps at
+       SS and +3.2 ps at FF.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
 
-Both levels are signed off. The project's own flat timing across the
-hierarchy and its check of the clock targets still fail on run 44 (section
-12), so the design as a whole is not.
+Both levels are signed off, and the targets check passes on run 46. The
+project's own flat timing across the hierarchy still fails (section 12),
+so the design as a whole is not.
 The pin positions and the outline of both levels are fixed (Dentil-L1I
 specification, section 13).
 
@@ -135,7 +138,7 @@ Note the following points about the views:
   ``g_buffer[3].u_op_buffer/g_entry[1].pair[123]$_DFF_P_/CLK`` at FF.
 * The base revision's views were gathered by ``make handoff-views`` from
   the signed-off databases: the partition of run 21 (its views with the
-  input slew limit) and the top of run 44, whose LEF and Liberty views
+  input slew limit) and the top of run 46, whose LEF and Liberty views
   ``top-abstract`` wrote one corner a session. The SPEF files come from the
   whole sign-off runs of the same databases. ``make handoff`` itself, which
   would first rebuild both levels from the committed flow, has not been run
@@ -694,31 +697,38 @@ partitions' register mean (pin arrival plus insertion delay), and the
 ``clk_ctl`` tree is delayed to the ``clk`` mean in the same way, both as
 they will read once routed (Dentil-L1I specification, section 5). After
 each routed ECO round, the trunk's buffers, the leaves of late port
-registers and the ``clk_ctl`` delay chain are trimmed by threshold swaps. The targets of the Dentil-L1I specification,
-section 5, and the figures of run 13 are listed below.
+registers and the ``clk_ctl`` delay chain are trimmed by threshold swaps,
+the chain with RVT buffers at its start and SLVT buffers after them. The
+targets of the Dentil-L1I specification, section 5, and the figures of
+runs 13 and 46 are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 34 12 27 27
 
    * - Quantity
      - Limit
      - Run 13
+     - Run 46
    * - Spread of the eight partition ``clk`` pin arrivals
      - 15 ps
      - 45.0 ps at SS, 37.7 ps at FF
+     - 11.9 ps at SS, 11.7 ps at FF
    * - Partition register mean against the top's ``clk`` mean
      - +/- 30 ps
      - 47.8 ps early at FF
+     - within 7.1 ps at SS, 12.8 ps at FF
    * - ``clk_ctl`` register mean against the ``clk`` mean
      - +/- 30 ps
      - 21.0 ps early at SS, 61.7 ps early at FF
+     - 25.5 ps late at SS, 28.8 ps early at FF
    * - Clock-pin slew at TT
      - 60 ps
      - 75.7 ps on 2 of 6,610 pins
+     - 52.7 ps, no pin over
 
 The figures in the first three rows come from the project's own check on the
-routed top, with the partition of run 09. Sign-off measured the top's register
+routed top, with the partition of run 09 (run 13) and of run 21 (run 46). Sign-off measured the top's register
 means in run 13 as 616.3 ps (``clk``) and 595.3 ps (``clk_ctl``) at SS,
 487.0 and 442.2 ps at TT, and 414.1 and 352.4 ps at FF.
 
@@ -1110,39 +1120,41 @@ views of the base revision.
      - State
      - Run
    * - Top verdict
-     - SIGNOFF PASS on run 44's whole run (29 checks), recorded in
-       ``runs/signoff.csv``.
-     - 43, 44
+     - SIGNOFF PASS on run 46's whole run (29 checks), recorded in
+       ``runs/signoff.csv``; run 44 passed a ``--release`` run (30 checks).
+     - 44, 46
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
-       44. The figures hold only if the chip grid lands a via stack on
+       46. The figures hold only if the chip grid lands a via stack on
        every M7 strap at the rows of section 7.2.
-     - 33, 36, 44
+     - 33, 36, 46
    * - Top slack and electrical
-     - Pass on run 44: setup +2.2 ps at SS, hold +0.8 ps at SS and +3.2 ps
+     - Pass on run 46: setup +2.2 ps at SS, hold +0.8 ps at SS and +3.2 ps
        at FF, no pin over its slew limit (worst 139.4 ps at a partition
        fill data input against the views' 150 ps). The hold margin is thin.
-     - 40 to 44
+     - 40 to 46
    * - Top clocks
-     - Pass on run 44: port skew at most 48.2 ps at FF at
+     - Pass on run 46: port skew at most 48.2 ps at FF at
        ``u_predecode.beat_tag[3]`` (limit 50 ps), clock pins at most
        52.7 ps at TT (limit 60 ps).
-     - 40, 44
+     - 40, 46
    * - Flat timing
-     - FAIL on run 44: setup -12.3 ps on 110 endpoints (the east fill bus
+     - FAIL on run 46, as on run 44: setup -12.3 ps on 110 endpoints (the east fill bus
        into the fill unit data registers of ``u_cluster4`` and
        ``u_cluster5``, behind their input hold cells), hold -3.8 ps on 4
        (``u_miss_arbiter.east_hold_line[0][13]`` from ``u_cluster6``'s
        ``miss_addr[13]``, and two upload table registers from upload
        inputs). Paths across a partition edge keep the margins of the
-       Dentil-L1I specification, section 9.3.
-     - 40, 44
+       Dentil-L1I specification, section 9.3. Run 45's flat round closed
+       flat hold and left setup at -5.1 ps, and broke the slew limit on 8
+       pins.
+     - 40, 44 to 46
    * - Clock balance
-     - On run 44 the partition clock pins' spread (11.9 ps at SS, 11.7 ps
-       at FF) and the partitions' register mean (within 12.8 ps) pass;
-       ``clk_ctl`` is 21.2 ps late at SS and 33.1 ps early at FF (limits
-       30 ps).
-     - 44
+     - Pass on run 46: the partition clock pins' spread (11.9 ps at SS,
+       11.7 ps at FF), the partitions' register mean (within 12.8 ps), and
+       ``clk_ctl`` 25.5 ps late at SS and 28.8 ps early at FF (limits 30
+       ps; run 44: 21.2 ps and 33.1 ps).
+     - 44, 46
    * - Top cell count
      - 28,997 cells after synthesis against 16,000 planned for the top's own
        logic, 81% over, before the class table copies were added
@@ -1156,10 +1168,10 @@ views of the base revision.
        chose them.
      - 21
    * - Handoff
-     - The base views were gathered from runs 21 and 44 by ``make
+     - The base views were gathered from runs 21 and 46 by ``make
        handoff-views`` (section 2.2). ``make handoff`` has not been run
        whole from a clean checkout.
-     - 21, 44
+     - 21, 46
    * - SRAM views
      - Typical views only and no layout. Timing, power and IR drop of the
        macros are estimates (section 10).

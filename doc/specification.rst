@@ -650,8 +650,10 @@ between the corners, and the mean ended +21.8 ps from the ``clk`` mean at
 SS and -32.5 ps at FF (limit 30 ps). The trim gives the chain both
 flavours, RVT on its first buffers and SLVT on the next, and steps both
 counts at once. The swaps do not add up exactly, so the tables are taken
-again after each trim. Wire in the chain, which scales less between the
-corners, would give room at both corners, and is not built.
+again after each trim. On run 46 nine RVT, eleven SLVT and one LVT buffer
+put the ``clk_ctl`` mean +25.5 ps from the ``clk`` mean at SS and -28.8 ps
+at FF. Wire in the chain, which scales less between the corners, would
+give more room at both corners, and is not built.
 
 The register tree's level-5 branches 18 and 19 read 60 to 70 ps after the
 mean once routed, and the L2 response registers on them broke the port skew

@@ -59,6 +59,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 43   l1i_top        7204c4e       GDS, whole run     +3.8       0           -2.2      0         0 (0)  6,675 um2
 44   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 45   l1i_top        7204c4e       GDS, sign-off      +5.3       0           +0.6      0         . (0)  6,850 um2
+46   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -127,7 +128,9 @@ its routed picture is ``l1i_top_routed.png``.
 Run 45 gives run 44 the flat round and the trunk trim with both flavours in
 ``clk_ctl``'s chain; its sign-off run was stopped once electrical had
 failed (8 slew pins), so its DRC column is blank, and its area is the
-flow's figure, which reads 6,847 um2 on run 44.
+flow's figure, which reads 6,847 um2 on run 44. Run 46 applies that trim
+alone to run 44; its whole run gives SIGNOFF PASS with the same figures and
+rewrote the top's rows of ``signoff.csv``, and it is the judged top.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
-partition of run 21, the final partition of run 28 and the top of run 44.
+partition of run 21, the final partition of run 28 and the top of run 46.
 The sign-off's ``record`` check compares later runs with them.

@@ -43,7 +43,7 @@ l1i_top,exceptions,14
 l1i_top,hold_slack_ns,0.000847
 l1i_top,max_delays_ns,0.3
 l1i_top,period_ns,1
-l1i_top,power_mw,529.287
+l1i_top,power_mw,529.291
 l1i_top,setup_slack_ns,0.00221
 l1i_top,synth_cells,29033
 l1i_top,timed_endpoints,43115

@@ -11,25 +11,30 @@ control registers. There are 72 SRAM macros in all.
 ![Routed partition l1i_partition, run 21](runs/l1i_partition_routed.png)
 
 The design is **not signed off**: both levels and the final revision's
-partition give SIGNOFF PASS, but the project's own flat timing and targets
-checks still fail, and no single `make signoff` run from a clean checkout has
-rebuilt them. The partition of the committed flow (run 21) gives SIGNOFF
-PASS in both modes at every corner, again in a whole run on the RTL of
-commit 7204c4e (29 checks) and in a `--release` run, and the final
-revision's partition, built from the patches in `eco/` with the base's pins,
-pin order and outline, gives SIGNOFF PASS in a whole run on run 28's
-database (29 checks, mutants 100% and 95%) and in a `--release` run.
+partition give SIGNOFF PASS, and so does the targets check, but the
+project's own flat timing still fails, and no single `make signoff` run
+from a clean checkout has rebuilt them. The partition of the committed flow
+(run 21) gives SIGNOFF PASS in both modes at every corner, again in a whole
+run on the RTL of commit 7204c4e (29 checks) and in a `--release` run (29
+checks), and the final revision's partition, built from the patches in
+`eco/` with the base's pins, pin order and outline, gives SIGNOFF PASS in a
+whole run on run 28's database (29 checks, mutants 100% and 95%) and in a
+`--release` run (30 checks).
 
-The top gives SIGNOFF PASS on run 44 (29 checks, with `--record`): run 37's
+The top gives SIGNOFF PASS on run 46 (29 checks, with `--record`): run 37's
 placement and centred clock tree, routed, then eight rounds of the routed
 ECO stage with SLVT twins after each and the trunk trim after the second to
-the sixth (RTL of 7204c4e; the eighth round ran the ECO stage of commit
-567cd1b). Setup is +2.2 ps at SS, and hold +0.8 ps at SS and +3.2 ps at
-FF. The three
-levels' figures are in `runs/signoff.csv`. Run 43, one round earlier, had
-one hold miss of -2.2 ps at an upload table register that paths from
-several upload input bits reach, and the eighth round mended every bit's
-path into it.
+the sixth, and last the trim of `clk_ctl`'s delay chain (RTL of 7204c4e;
+the eighth round ran the ECO stage of commit 567cd1b, the chain trim that
+of commit 49a6e00). Setup is +2.2 ps at SS, and hold +0.8 ps at SS and
++3.2 ps at FF. Run 44, the same database before the chain trim, gave the
+same verdict and figures in a whole run and in a `--release` run (30
+checks). The three levels' figures are in `runs/signoff.csv`. Run 43, one
+round earlier, had one hold miss of -2.2 ps at an upload table register
+that paths from several upload input bits reach, and the eighth round
+mended every bit's path into it. The base revision's views (GDS, LEF,
+Liberty at three corners, netlist, SPEF and SDC of both levels) were
+gathered from runs 21 and 46 by `make handoff-views`.
 
 Each round of the routed ECO stage routes its changed nets and their
 neighbours again, and some come back much longer in the crowded east column
@@ -45,7 +50,12 @@ mean move to a nearer leaf (runs 41 and 42, specification section 5). The
 partition's views carry no derate inside the partition, so paths across
 its edge keep the margins of specification section 9.3, which took flat
 timing from -20.4 to -10.1 ps of setup and from -17.5 to -6.7 ps of hold
-(runs 41 and 42).
+(runs 41 and 42). A flat round after the ECO rounds (specification section
+9.3) closed flat hold and took flat setup from -12.3 to -5.1 ps on run 45,
+but its routed round broke the slew limit on 8 pins, so run 45 is not the
+judged top. The trim of `clk_ctl`'s chain with both RVT and SLVT buffers
+brought `clk_ctl` within 30 ps of the `clk` register mean at both corners
+(run 46: +25.5 ps at SS, -28.8 ps at FF).
 
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
@@ -70,28 +80,29 @@ machine, and those took the machine's time.
 
 The table below gives each target of the requirements against its measured
 figure. The partition figures are sign-off's, from run 21 (flow of commit
-7b72882, RTL of be906c8). The top figures are sign-off's from run 44's whole
-run (ECO stage of commit 567cd1b on run 43, RTL of 7204c4e), from the runs
+7b72882, RTL of be906c8). The top figures are sign-off's from run 46's whole
+run (run 44's database, the ECO stage of commit 567cd1b on run 43, with the
+chain trim of commit 49a6e00; RTL of 7204c4e), from the runs
 that they name, from run 30 (flow and RTL of commit 8d3c0bb) and from run
 24's whole run (flow of commit b496701) for the rest, or the project's own
-checks (flat timing and targets on run 44's layout, the scan shift on run
+checks (flat timing and targets on run 46's layout, the scan shift on run
 26's) where so marked. The bench, mutant and coverage figures come from
 `make ci` on commit 8d3c0bb. Records are in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top +2.2 ps (run 44; run 36 -43.8 ps on 25 endpoints); flat -12.3 ps on 110 endpoints (own check, run 44; run 43 -10.9 ps, run 40 -22.3 ps) | runs 21, 36, 43, 44 |
-| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top +3.2 ps at FF, +0.8 ps at SS (run 44; run 43 -2.2 ps on 1 endpoint, run 40 -28.5 ps on 12); flat -3.8 ps on 4 endpoints (own check, run 44; run 43 -5.7 ps, run 40 -28.5 ps) | runs 21, 40, 43, 44 |
-| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 21.2 ps after (SS, passes) and 33.1 ps before (FF) the `clk` register mean, limit 30 ps (own check) | run 44 |
+| Core clock `clk`, setup | 1.0 ns, 30 ps uncertainty, 5% OCV, SS | partition +6.2 ps; top +2.2 ps (runs 44 and 46; run 36 -43.8 ps on 25 endpoints); flat -12.3 ps on 110 endpoints (own check, run 46; run 45 -5.1 ps, run 40 -22.3 ps) | runs 21, 36, 45, 46 |
+| Hold | 8 ps uncertainty, FF | partition +8.7 ps; top +3.2 ps at FF, +0.8 ps at SS (runs 44 and 46; run 43 -2.2 ps on 1 endpoint, run 40 -28.5 ps on 12); flat -3.8 ps on 4 endpoints (own check, run 46; run 45 +3.0 ps, run 40 -28.5 ps) | runs 21, 40, 45, 46 |
+| Control clock `clk_ctl` | 2.0 ns, divided, synchronous | timed with `clk` in one SDC; routed top 25.5 ps after (SS) and 28.8 ps before (FF) the `clk` register mean, limit 30 ps, passes (own check; run 44: +21.2 and -33.1 ps) | runs 44, 46 |
 | Port budgets | cluster 350 ps, L2 450 ps, upload 550 ps, control 1.0 ns | in the SDC of each level; sign-off's `sdc` and `constrained` pass on both routed levels | runs 21, 24 |
-| Port skew | 50 ps at port registers | partition passes; top passes, 40.4 ps at SS and 48.2 ps at FF at `u_predecode.beat_tag[3]` (run 44; run 40 59.6 ps at FF) | runs 21, 40, 44 |
+| Port skew | 50 ps at port registers | partition passes; top passes, 40.4 ps at SS and 48.2 ps at FF at `u_predecode.beat_tag[3]` (run 46; run 40 59.6 ps at FF) | runs 21, 40, 46 |
 | Modes, scan, clock gating | `func` and `shift`, full scan, ICG | 3,611 scan flops in 4 chains a partition, 6,610 in 36 chains at the top; every chain shifts on the routed top (36 of 36) | runs 26, 21 |
 | Partition outline | about 2:3 at 50% | 97.2 x 144.72 um (0.672, the locked 14,067 um2), 49.8% placed, 53.4% routed | runs 03, 09 |
 | Top outline | about 4.5:1, channels at most 12 um | 898.56 x 204.12 um (4.40:1, the locked 183,415 um2), channels 4.75 um, south 8.64 um (own check) | run 24 |
-| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (runs 40 to 44; run 39 had one clock leaf open) | runs 21, 39, 44 |
-| SLVT share | at most 25% | partition 0.1%, top 3.4% | runs 21, 42 |
-| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 44; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 44 |
-| Slew, load | library limits | partition passes; top passes, clock pins too, worst 139.4 ps at a partition fill data input against the views' 150 ps (run 44; run 42: 13 pins on one net; run 40: 39 pins and 5 clock pins at 198.4 ps) | runs 21, 40, 42, 44 |
+| Routing layers | M1-M6 partition, M1-M7 top | M2-M6 and M2-M7; partition DRC, LVS and router clean; top DRC, LVS and routing clean (runs 40 to 46; run 39 had one clock leaf open) | runs 21, 39, 46 |
+| SLVT share | at most 25% | partition 0.1%, top 3.4% | runs 21, 44 |
+| Static IR drop | 2.0% partition, 1.0% top | partition 1.45%; top 0.75% on VDD and 0.76% on VSS with the strap clusters (runs 36 to 46; 3.97% and 4.02% on run 24's grid) | runs 21, 36, 46 |
+| Slew, load | library limits | partition passes; top passes, clock pins too, worst 139.4 ps at a partition fill data input against the views' 150 ps (run 46; run 45: 8 pins; run 40: 39 pins and 5 clock pins at 198.4 ps) | runs 21, 40, 45, 46 |
 | Power (workload, TT) | none | partition 58.4 mW, mostly the banks; top 529.3 mW with the eight partitions at 58.4 mW each | runs 21, 24 |
 | Hit latency | at most 5 cycles | 5 (largest seen), also with the prefetcher | bench `+test=workload`, `make ci` |
 | Hit ops a cycle | at least 4.0 | 4.0, also with the prefetcher | bench `+test=workload`, `make ci` |
@@ -114,29 +125,34 @@ that `scan_en` and `test_mode` hold steady across capture, seen to fail on a
 bad case; the constraints of both modes and both levels; the partition,
 signed off (run 21) with its LEF and Liberty views written one corner a
 session; the final revision's partition, signed off (run 28) with its views;
-the top, signed off (run 44, SIGNOFF PASS in a whole run with `--record`),
-with its LEF and Liberty views written one corner a session; `--release`
-runs of both partitions; the own checks for flat timing and for the targets
-that sign-off does not measure (run 10);
+the top, signed off (run 46, SIGNOFF PASS in a whole run with `--record`;
+run 44 also with `--release`), with its LEF and Liberty views written one
+corner a session; `--release` runs of both partitions; the hand-off views
+of the base revision (`make handoff-views`, runs 21 and 46); the targets
+that sign-off does not measure (own check, run 46); the own checks for flat
+timing and for those targets (run 10);
 the final drop's specification, review, models, RTL and bench patches.
 
 Open:
-flat timing on run 44 (setup -12.3 ps on 110 endpoints, the east fill bus
+flat timing on run 46 (setup -12.3 ps on 110 endpoints, the east fill bus
 into the fill unit data registers of two partitions behind their input
 hold cells; hold -3.8 ps on 4, worst a miss arbiter register from a
-partition's `miss_addr`), and `clk_ctl` at FF in the targets check (-33.1
-ps, limit 30 ps), because the delay chain scales more between the corners
-than the register tree. The routed ECO still chooses each change on the
-timing before the round, and its routing of neighbours' nets lengthens
-some of them. The final top must be routed on the new grid, the new clock
-tree and the final partition views with the input slew limit, then go
-through the routed ECO and a whole sign-off run. The hand-off views of the
-final revision were not gathered. The top's own logic is 81% over its
-planned cell count. The partition level's nine surviving mutants were not
-examined (run 06). `make signoff` and `make handoff` are written but were
-never run whole from a clean checkout, and the top's signed-off database
-came from rounds run stage by stage on sign-off's extraction, where `make`
-runs four rounds on the flow's own.
+partition's `miss_addr`). Run 45's flat round closed flat hold and left
+setup at -5.1 ps, but its routed round broke the slew limit on 8 pins; a
+further round on run 45, or the flat round within the make flow's rounds,
+was not run. The `clk_ctl` mean sits 1.2 ps inside its limit at FF. The
+routed ECO still chooses each change on the timing before the round, and
+its routing of neighbours' nets lengthens some of them. The final top was
+built again to global route and must be routed on the new grid, the new
+clock tree and the final partition views with the input slew limit, then
+go through the routed ECO and a whole sign-off run; its views and the
+final revision's hand-off set were not gathered, and release 1.0 is not
+declared. The top's own logic is 81% over its planned cell count. The
+partition level's nine surviving mutants were not examined (run 06).
+`make signoff` and `make handoff` are written but were never run whole
+from a clean checkout, and the top's signed-off database came from rounds
+run stage by stage on sign-off's extraction, where `make` runs four rounds
+on the flow's own and then the flat round.
 
 ## Use
 
@@ -152,7 +168,9 @@ the protocol models.
 | `make signoff` | rebuilds both levels to GDS and the partition's views, then runs `signoff` on each level and the project's own checks (hours, outside CI) |
 | `make partition-final`, `make partition-abstract` | partition to GDS; its LEF and Liberty views, one corner a session |
 | `make top-final`, `make top-abstract` | top to GDS on the partition's views; its LEF and Liberty views |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both base levels, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both base levels, in `build/handoff/`, with a manifest |
+| `make handoff-views` | the same gathering alone, from the folders that `PARTITION_DIR` and `TOP_WORK` name |
+| `make top-flat-eco` | the flat round alone on a routed top (`TOP_FLAT_ROUND=0` leaves it out of `top-route`) |
 | `make eco-source`, `make final-partition`, `make final-signoff` | the final RTL drop: patched copy of the sources, its partition to GDS, its sign-off against the base |
 | `make final-partition-views`, `make final-top`, `make final-top-signoff`, `make final-handoff` | the final partition's views; the final top to GDS on the base top's floorplan scripts; its sign-off against the base top; the hand-off views of both final levels |
 | `make flat-timing` | the top with the eight partitions from both levels' sign-off netlists and parasitics, in sta |
