@@ -72,9 +72,11 @@ not run again. Run 32 predates the new grid and the views' input slew
 limit. The final top was built again from synthesis to global route on
 both, with the flow of commit 567cd1b, and read the same figures as the
 build before (setup -1.6 ps and hold -59.7 ps after the global-route
-repair). It was not routed: its router takes 24 GB and does not fit beside
-the base's ECO rounds (26 GB) or the top's sign-off runs on this 47 GB
-machine, and those took the machine's time.
+repair). It was not routed: its router was started once and stopped
+within minutes, when free memory fell to 7 GB beside a top sign-off run.
+It takes 24 GB and does not fit beside the base's ECO rounds (26 GB) or
+the top's sign-off runs on this 47 GB machine, and those took the
+machine's time.
 
 ## Targets and results
 
