@@ -1121,7 +1121,8 @@ views of the base revision.
      - Run
    * - Top verdict
      - SIGNOFF PASS on run 46's whole run (29 checks), recorded in
-       ``runs/signoff.csv``; run 44 passed a ``--release`` run (30 checks).
+       ``runs/signoff.csv``, and in a ``--release`` run (30 checks), as on
+       run 44.
      - 44, 46
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to

@@ -50,7 +50,9 @@ targets check                  FAIL                                  TARGETS PAS
 flat timing                    FAIL                                  FAIL, the same figures
 =============================  ====================================  ====================================
 
-Run 46 is the judged top. Its LEF and Liberty views were written by
+A ``--release`` run on the same database (``build/signoff/l1i_top_r46_release``)
+also gives SIGNOFF PASS, with 30 checks, the record among them. Run 46 is
+the judged top. Its LEF and Liberty views were written by
 ``top-abstract`` and gathered with the partition's by ``make
 handoff-views``; the manifest's hash of the top's GDS equals the one that
 sign-off read. The ``clk_ctl`` mean sits 1.2 ps inside the limit at FF and

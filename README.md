@@ -21,7 +21,8 @@ checks), and the final revision's partition, built from the patches in
 whole run on run 28's database (29 checks, mutants 100% and 95%) and in a
 `--release` run (30 checks).
 
-The top gives SIGNOFF PASS on run 46 (29 checks, with `--record`): run 37's
+The top gives SIGNOFF PASS on run 46 (29 checks with `--record`, and 30
+checks in a `--release` run): run 37's
 placement and centred clock tree, routed, then eight rounds of the routed
 ECO stage with SLVT twins after each and the trunk trim after the second to
 the sixth, and last the trim of `clk_ctl`'s delay chain (RTL of 7204c4e;
@@ -127,8 +128,8 @@ that `scan_en` and `test_mode` hold steady across capture, seen to fail on a
 bad case; the constraints of both modes and both levels; the partition,
 signed off (run 21) with its LEF and Liberty views written one corner a
 session; the final revision's partition, signed off (run 28) with its views;
-the top, signed off (run 46, SIGNOFF PASS in a whole run with `--record`;
-run 44 also with `--release`), with its LEF and Liberty views written one
+the top, signed off (run 46, SIGNOFF PASS in a whole run with `--record`
+and in a `--release` run; run 44 likewise), with its LEF and Liberty views written one
 corner a session; `--release` runs of both partitions; the hand-off views
 of the base revision (`make handoff-views`, runs 21 and 46); the targets
 that sign-off does not measure (own check, run 46); the own checks for flat
