@@ -1584,6 +1584,51 @@ at L2 and the sets taken one at a time, an upload of each of the four ways of
 one set, an upload that poisons a miss on which two ports wait, and hits on
 every port while ``op_ready`` is mostly low.
 
+12.9 Implementation of the final revision
+-----------------------------------------
+
+The final partition is built by the partition's flow from the patched
+sources, with the base's outline, pins, pin order, macros and grid (run 28).
+The final top is an ECO on the base top's routed database
+(``make final-top``), with the final partition's views, and keeps the
+outline, the pins, the macros, the grid, the clock tree and every untouched
+cell and wire:
+
+* The patched sources are synthesised as the base's are. The top's only
+  functional change is the arbiter's (section 12.4).
+* ``flow/l1i_top/final_patch.py`` cuts the netlist patch from that
+  synthesis. Register names match between the two syntheses and the routed
+  database. A register is changed when it is new, or when the logic in front
+  of its D input reads a new register. Every other register keeps the base's
+  next-state function, since the final arbiter with every new register at
+  zero is the base arbiter, and a function that does not read the new
+  registers equals its value there. The patch holds these registers' input
+  cones, gate for gate, from register outputs, ports, partition pins and
+  constants. On the base top of run 46 it holds 12 new registers (the type
+  bit of the four slices and the prefetch bit of the eight views), 23
+  changed ones (``last_grant``, ``ready_grant`` and 12 bits of ``blocked``)
+  and 609 gates. No clock gate, macro input, partition input or output port
+  reads a new register.
+* ``flow/l1i_top/final_eco.tcl`` makes the patch in the routed database:
+  each new register is the scan twin of its sibling (the register of the
+  same cluster's tag bit 0), on the sibling's clock leaf and scan enable,
+  and is stitched into the sibling's chain after it. Each changed register's
+  D input, or the first hold cell in front of it, moves to the new cone. The
+  old gates that then drive nothing are removed (136 on run 46). The final
+  partition's LEF obstructs 0.59 um more of its west edge than the base's
+  (M1 to M6): the database's partition master gets the final obstructions,
+  and the top nets that the base routed there (``final_strips.py``) are
+  routed again.
+* The apply session of the routed ECO (section 9.3) places the new cells
+  with every other cell fixed and routes what changed. ``FINAL_ECO_ROUNDS``
+  rounds of the routed ECO follow on the final partition's views, then the
+  finish.
+
+The routed SDC of the base loses the case analysis on ``miss_tag[2]`` and
+``miss_type[0]`` (section 12.4) and keeps the rest. Sign-off's ``equiv``
+proves the final netlist equal to the final synthesis register by register,
+and its ``frozen`` check holds the pins, pin order and outline to the base.
+
 13 Status
 =========
 

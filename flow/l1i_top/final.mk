@@ -62,15 +62,67 @@ FINAL_TOP_ARGS = TOP_WORK=$(CURDIR)/$(FINAL_TOP_WORK) \
     SDC_FILE=$(CURDIR)/$(FINAL_TOP_SDC) \
     TOP_SDC_FILE=$(CURDIR)/$(FINAL_TOP_SDC)
 
-FINAL_TOP_STEPS = final-top-synth final-top-floorplan final-top-place final-top-cts \
-    final-top-grt final-top-route final-top-abstract
+# The final top is the base top's routed database with the drop's netlist
+# patch (final_patch.py, final_eco.tcl), which keeps the outline, the pins,
+# the macros, the grid and every untouched cell and wire. Synthesis of the
+# patched sources gives the patch and the netlist that sign-off simulates.
+# The copy of the base's routed database gets the final partition's views,
+# the base's routed SDC without the case analysis on miss_tag[2] and
+# miss_type[0] (the change of eco/20_prefetch_top.patch), the patch, and
+# then FINAL_ECO_ROUNDS rounds of the routed ECO and the finish. The work is
+# redone when the content of its inputs changes.
+BASE_TOP_RESULTS = build/l1i_top/results/asap7/l1i_top/base
+FINAL_ECO_ROUNDS = 2
+FINAL_PATCH_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
+    $(FINAL_PARTITION_DIR)/l1i_partition_slow.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+FINAL_ECO_INPUTS = $(addprefix $(BASE_TOP_RESULTS)/,5_route.odb 5_route.sdc 6_final.def 1_2_yosys.v) \
+    $(FINAL_TOP_RESULTS)/1_2_yosys.v $(FINAL_PARTITION_VIEWS) $(PARTITION_DIR)/l1i_partition.lef \
+    $(addprefix flow/l1i_top/,final_patch.py final_strips.py final_eco.tcl hold_eco.tcl twin_eco.tcl \
+    trunk_trim.tcl port_registers.tcl repeaters.tcl top.mk final.mk)
+FINAL_ECO_STAMP = $(FINAL_TOP_WORK)/stamps/eco.sha
 
-.PHONY: final-top $(FINAL_TOP_STEPS)
-final-top: final-partition-views
-	$(MAKE) --no-print-directory top-final $(FINAL_TOP_ARGS)
+.PHONY: final-top final-top-synth final-top-eco final-top-abstract
+final-top-synth: final-partition-views
+	$(MAKE) --no-print-directory top-synth $(FINAL_TOP_ARGS)
 
-$(FINAL_TOP_STEPS): final-partition-views
-	$(MAKE) --no-print-directory $(patsubst final-%,%,$@) $(FINAL_TOP_ARGS)
+final-top-abstract: final-partition-views
+	$(MAKE) --no-print-directory top-abstract $(FINAL_TOP_ARGS) -o $(FINAL_TOP_RESULTS)/6_final.odb
+
+final-top: final-top-eco
+
+final-top-eco: final-top-synth
+	@for file in $(addprefix $(BASE_TOP_RESULTS)/,5_route.odb 5_route.sdc 6_final.def 1_2_yosys.v); do \
+	  [ -f $$file ] || { echo "$$file is missing: run make top-final first"; exit 1; }; \
+	done
+	@mkdir -p $(dir $(FINAL_ECO_STAMP))
+	@{ sha256sum $(FINAL_ECO_INPUTS); echo '$(FINAL_ECO_ROUNDS) $(TOP_FLAT_ROUND)'; } | sha256sum > $(FINAL_ECO_STAMP).new
+	@if cmp -s $(FINAL_ECO_STAMP).new $(FINAL_ECO_STAMP) && [ -f $(FINAL_TOP_RESULTS)/6_final.gds ]; then \
+	  echo "final-top-eco: up to date"; rm $(FINAL_ECO_STAMP).new; \
+	else \
+	  $(MAKE) --no-print-directory final-top-eco-run && mv $(FINAL_ECO_STAMP).new $(FINAL_ECO_STAMP); \
+	fi
+
+.PHONY: final-top-eco-run
+final-top-eco-run:
+	cp $(BASE_TOP_RESULTS)/5_route.odb $(FINAL_TOP_RESULTS)/5_route.odb
+	grep -v -E 'set_case_analysis 0 \[get_pins \{u_cluster[0-7]/(miss_tag\[2\]|miss_type\[0\])\}\]' \
+	  $(BASE_TOP_RESULTS)/5_route.sdc > $(FINAL_TOP_RESULTS)/5_route.sdc
+	@removed=$$(( $$(wc -l < $(BASE_TOP_RESULTS)/5_route.sdc) - $$(wc -l < $(FINAL_TOP_RESULTS)/5_route.sdc) )); \
+	[ $$removed -eq 16 ] || { echo "FAIL final-top-eco: $$removed case analysis lines removed, not 16"; exit 1; }
+	$(PYTHON_EXE) flow/l1i_top/final_patch.py --libs '$(FINAL_PATCH_LIBS)' \
+	  --final $(FINAL_TOP_RESULTS)/1_2_yosys.v --base $(BASE_TOP_RESULTS)/1_2_yosys.v \
+	  --out $(FINAL_TOP_RESULTS)/5_6_final_patch.txt
+	$(PYTHON_EXE) flow/l1i_top/final_strips.py $(PARTITION_DIR)/l1i_partition.lef \
+	  $(FINAL_PARTITION_DIR)/l1i_partition.lef $(BASE_TOP_RESULTS)/6_final.def > $(FINAL_TOP_RESULTS)/5_6_final_reroute.txt
+	$(MAKE) --no-print-directory top-netlist-eco $(FINAL_TOP_ARGS) \
+	  TOP_NETLIST_PATCH=$(FINAL_TOP_RESULTS)/5_6_final_patch.txt \
+	  TOP_NETLIST_LEF=$(FINAL_PARTITION_DIR)/l1i_partition.lef \
+	  TOP_NETLIST_REROUTE=$(FINAL_TOP_RESULTS)/5_6_final_reroute.txt
+	$(MAKE) --no-print-directory top-eco-rounds $(FINAL_TOP_ARGS) TOP_ECO_ROUNDS=$(FINAL_ECO_ROUNDS)
+	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco $(FINAL_TOP_ARGS)
+	$(MAKE) --no-print-directory top-finish $(FINAL_TOP_ARGS)
 
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off

@@ -614,7 +614,20 @@ foreach line [split [read $handle] "\n"] {
             incr swapped
         }
         reroute {
-            lappend changed [$block findNet [lindex $line 1]]
+            set net [$block findNet [lindex $line 1]]
+            if {$net eq "NULL"} {
+                utl::error FLW 1042 "No net [lindex $line 1] to route again"
+            }
+            lappend changed $net
+        }
+        netlist {
+            # the final RTL drop's patch (final_eco.tcl)
+            source $::env(TOP_HOOKS_DIR)/final_eco.tcl
+            lappend changed {*}[apply_netlist_patch [lindex $line 1]]
+        }
+        obstructions {
+            source $::env(TOP_HOOKS_DIR)/final_eco.tcl
+            final_partition_obstructions [lindex $line 1]
         }
         nudge {
             # four placement sites to the east, legalised below

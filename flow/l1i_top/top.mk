@@ -118,6 +118,13 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	    RUN_LOG_NAME_STEM=5_4_slew_eco
 	SLEW_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
+	$(MAKE) --no-print-directory top-eco-rounds
+	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco
+
+# TOP_ECO_ROUNDS rounds of the routed ECO on the routed database as it
+# stands, each with its trunk trim and SLVT twins
+.PHONY: top-eco-rounds
+top-eco-rounds:
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
 	  HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_$$round || exit 1; \
@@ -139,7 +146,35 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$$round || exit 1; \
 	done
-	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco
+
+# The apply session of the routed ECO, with the list as written and up to
+# three tries where the router finds a pin without access point
+define top_eco_apply
+	for try in 1 2 3; do \
+	  HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$(1)_$$try && break; \
+	  [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
+	done
+endef
+
+# A netlist patch on the routed database (final_eco.tcl): the extraction of
+# a misses session, then one apply session whose list holds the patch
+# (TOP_NETLIST_PATCH), the obstructions of the partition's LEF that the
+# partition instances get (TOP_NETLIST_LEF) and the nets to route again
+# (TOP_NETLIST_REROUTE)
+.PHONY: top-netlist-eco
+top-netlist-eco:
+	HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_patch
+	{ echo "obstructions $(abspath $(TOP_NETLIST_LEF))"; echo "netlist $(abspath $(TOP_NETLIST_PATCH))"; \
+	  cat $(TOP_NETLIST_REROUTE); } > $(TOP_RESULTS)/5_6_hold_eco.txt
+	$(call top_eco_apply,patch)
+
+# Finish and GDS of the routed database as it stands
+.PHONY: top-finish
+top-finish:
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-gds
 
 # The flat round alone, on the routed database as it stands
 TOP_FLAT_ROUND = 1
