@@ -231,6 +231,8 @@ signoff-build:
 	$(MAKE) --no-print-directory partition-final
 	$(MAKE) --no-print-directory partition-abstract
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory final-partition
+	$(MAKE) --no-print-directory final-top
 
 signoff-checks:
 	@status=0; \
@@ -243,6 +245,9 @@ signoff-checks:
 	  --out build/scan_shift/final || status=1; \
 	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh top --odb $(TOP_FINAL_ODB) \
 	  --out build/scan_shift/final || status=1; \
+	$(MAKE) --no-print-directory final-signoff || status=1; \
+	$(MAKE) --no-print-directory final-top-signoff || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

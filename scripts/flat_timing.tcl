@@ -25,14 +25,15 @@ set corner     [setting FLAT_CORNER slow]
 set flow_home  [setting FLOW_HOME   /opt/orfs/flow]
 # Each level's netlist and parasitics as sign-off exported and extracted them
 set extraction [dict get {slow SS fast FF} $corner]
-set top_out       build/signoff/l1i_top
-set partition_out build/signoff/l1i_partition
+set top_out       [setting FLAT_TOP_OUT       build/signoff/l1i_top]
+set partition_out [setting FLAT_PARTITION_OUT build/signoff/l1i_partition]
+set sdc_dir       [setting FLAT_SDC_DIR       constraints]
 
 set top_netlist       [project_file FLAT_TOP_NETLIST       $top_out/layout/final.v]
 set top_spef          [project_file FLAT_TOP_SPEF          $top_out/parasitics/$extraction.spef]
 set partition_netlist [project_file FLAT_PARTITION_NETLIST $partition_out/layout/final.v]
 set partition_spef    [project_file FLAT_PARTITION_SPEF    $partition_out/parasitics/$extraction.spef]
-set sdc               [project_file FLAT_SDC               constraints/l1i_top_$mode.sdc]
+set sdc               [project_file FLAT_SDC               $sdc_dir/l1i_top_$mode.sdc]
 set out_dir           [project_file FLAT_OUT_DIR           build/flat_timing]
 set path_count        [setting FLAT_PATH_COUNT 10]
 

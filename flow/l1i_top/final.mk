@@ -127,9 +127,26 @@ final-top-eco-run:
 # ----------------------------------------------------------------------------
 # Sign-off and hand-off
 # ----------------------------------------------------------------------------
-.PHONY: final-top-signoff final-handoff final-handoff-views
+.PHONY: final-top-signoff final-checks final-handoff final-handoff-views
 final-top-signoff:
 	signoff run signoff/l1i_top_final.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_top_final
+
+# The project's own checks on the final revision: flat timing from both
+# final levels' sign-off runs with the patched constraints, the targets and
+# the scan shift through every chain of both final layouts
+final-checks:
+	@status=0; \
+	FLAT_TOP_OUT=build/signoff/l1i_top_final FLAT_PARTITION_OUT=build/signoff/l1i_partition_final \
+	  FLAT_SDC_DIR=$(ECO_SRC)/constraints FLAT_OUT_DIR=build/flat_timing_final FLOW_HOME=$(FLOW_HOME) \
+	  bash scripts/flat_timing.sh || status=1; \
+	TOP_ODB=$(FINAL_TOP_RESULTS)/6_final.odb PARTITION_ODB=$(FINAL_PARTITION_DIR)/6_final.odb \
+	  PARTITION_VIEWS=$(FINAL_PARTITION_DIR) TARGETS_SDC_DIR=$(ECO_SRC)/constraints \
+	  TARGETS_OUT=build/targets_final FLOW_HOME=$(FLOW_HOME) bash scripts/check_targets.sh || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh partition --odb $(FINAL_PARTITION_DIR)/6_final.odb \
+	  --out build/scan_shift/final_revision || status=1; \
+	FLOW_HOME=$(FLOW_HOME) bash scripts/scan_shift.sh top --odb $(FINAL_TOP_RESULTS)/6_final.odb \
+	  --out build/scan_shift/final_revision || status=1; \
+	exit $$status
 
 # The view set of the base's handoff, from both final levels, their final
 # sign-off runs and the patched copy's SDC

@@ -191,11 +191,9 @@ def main():
             return ["inst", cell_name, pin_name(cell_name, port, index)]
         return None
 
-    cone_cache = {}
-
     def cone(bit):
-        """Gates in front of a bit and whether a new register feeds them"""
-        gates, reads_new, stack, seen = set(), False, [bit], set()
+        """Gates in front of a bit, and the boundaries that feed them"""
+        gates, boundaries, stack, seen = set(), [], [bit], set()
         while stack:
             current = stack.pop()
             if current in seen:
@@ -203,7 +201,7 @@ def main():
             seen.add(current)
             boundary = source(current)
             if boundary is not None:
-                reads_new |= boundary[0] == "new"
+                boundaries.append(boundary)
                 continue
             cell_name = drivers[current][0]
             if cell_name in gates:
@@ -213,7 +211,7 @@ def main():
             for port, bits in cell["connections"].items():
                 if kinds[cell["type"]][port] == "input":
                     stack.extend(bits)
-        return gates, reads_new
+        return gates, boundaries
 
     def d_bit(name):
         bits = final_registers[name]["connections"]["D"]
@@ -223,8 +221,8 @@ def main():
 
     changed, gates = [], set()
     for name in sorted(final_registers):
-        cone_gates, reads_new = cone(d_bit(name))
-        if name in new_registers or reads_new:
+        cone_gates, boundaries = cone(d_bit(name))
+        if name in new_registers or any(entry[0] == "new" for entry in boundaries):
             changed.append(name)
             gates |= cone_gates
     if not new_registers:
@@ -236,21 +234,7 @@ def main():
     # the view's tags of four clusters into one name (view_tag[1][3] is bit 0
     # of cluster 5's), so the name alone does not tell.
     def boundary_sources(name):
-        found, stack, seen = [], [d_bit(name)], set()
-        while stack:
-            bit = stack.pop()
-            if bit in seen:
-                continue
-            seen.add(bit)
-            boundary = source(bit)
-            if boundary is not None:
-                found.append(boundary)
-                continue
-            cell = final["cells"][drivers[bit][0]]
-            for port, bits in cell["connections"].items():
-                if kinds[cell["type"]][port] == "input":
-                    stack.extend(bits)
-        return found
+        return cone(d_bit(name))[1]
 
     def sibling_of(module, field, cluster):
         tag_pin = ["inst", f"u_cluster{cluster}", "miss_tag[0]"]
