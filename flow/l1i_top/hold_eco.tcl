@@ -554,10 +554,13 @@ foreach inst [$block getInsts] {
         incr fillers
     }
 }
+# By name, since a netlist patch below removes cells, and a removed cell's
+# handle must not be used again (run 47's first apply wrote to freed cells
+# here and then hung in the filler placement)
 set placed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+        lappend placed [$inst getName]
         $inst setPlacementStatus FIRM
     }
 }
@@ -621,7 +624,9 @@ foreach line [split [read $handle] "\n"] {
             lappend changed $net
         }
         netlist {
-            # the final RTL drop's patch (final_eco.tcl)
+            # the final RTL drop's patch (final_eco.tcl). It removes cells and
+            # nets, so it comes first in the list: handles that earlier lines
+            # took could point at removed nets.
             source $::env(TOP_HOOKS_DIR)/final_eco.tcl
             lappend changed {*}[apply_netlist_patch [lindex $line 1]]
         }
@@ -733,8 +738,11 @@ foreach inst $touched {
 }
 utl::info FLW 987 "[llength $touched] cells changed, nets of $neighbours neighbours routed again"
 
-foreach inst $placed {
-    $inst setPlacementStatus PLACED
+foreach name $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus PLACED
+    }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
