@@ -244,6 +244,12 @@ export HOLD_ECO_CLOCK_BUFFER      = BUFx4f_ASAP7_75t_SL
 export PORT_REHANG_PS        = 45
 export PORT_REHANG_UM        = 25
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl
+# The final drop's new gates: bins of the spreading, the share of a bin's
+# area that its cells may take, and sites of padding on each side for their
+# legalisation (final_eco.tcl)
+export FINAL_ECO_BIN_UM      = 5
+export FINAL_ECO_DENSITY     = 0.3
+export FINAL_ECO_PADDING     = 4
 
 # The stock repair at global route is replaced by post_grt.tcl. The trunk's
 # global route detours round its own corridors, so its parasitics there are

@@ -355,11 +355,16 @@ proc apply_netlist_patch {patch_file} {
             }
         }
     }
-    foreach inst $new_insts {
-        lassign [dict get $positions $inst] x y
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        $inst setPlacementStatus PLACED
-    }
+    # At their means, 444 of the 609 new gates of run 47 fell into one
+    # 20 um stretch of the strip beside the arbiter's old logic, while the
+    # strip just north of it held almost no cells, and the router's markers
+    # fell only from 6,299 to 709 in eight passes there. Each new gate
+    # therefore goes to the bin nearest its mean whose cells, the new ones
+    # among them, stay within FINAL_ECO_DENSITY of its area, and padding on
+    # both sides of each new gate leaves the router tracks between them.
+    final_eco_spread $block $new_insts $positions
+    set_placement_padding -instances [get_cells [lmap inst $new_insts {$inst getName}]] \
+        -left $::env(FINAL_ECO_PADDING) -right $::env(FINAL_ECO_PADDING)
 
     utl::info FLW 1038 "Netlist patch: [llength $new_insts] gates and [dict size $registers] registers\
         added, $moved D inputs moved, $removed dead gates removed"
@@ -371,6 +376,75 @@ proc apply_netlist_patch {patch_file} {
         }
     }
     return $nets
+}
+
+# Greedy spreading on a grid of FINAL_ECO_BIN_UM bins: the area of every
+# other cell, block and macro is counted into the bins that it covers, and
+# each new gate takes the nearest bin, within 40 bins, with room for it.
+proc final_eco_spread {block new_insts positions} {
+    set bin [ord::microns_to_dbu $::env(FINAL_ECO_BIN_UM)]
+    set limit [expr {$::env(FINAL_ECO_DENSITY) * double($bin) * $bin}]
+    set die [$block getDieArea]
+    set columns [expr {[$die xMax] / $bin + 1}]
+    set rows [expr {[$die yMax] / $bin + 1}]
+    set used [dict create]
+    set new_names [dict create]
+    foreach inst $new_insts {
+        dict set new_names [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_names [$inst getName]] || [string match FILLER* [$inst getName]]} continue
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $bin}]} {$i <= ([$box xMax] - 1) / $bin} {incr i} {
+            for {set j [expr {[$box yMin] / $bin}]} {$j <= ([$box yMax] - 1) / $bin} {incr j} {
+                set x0 [expr {max([$box xMin], $i * $bin)}]
+                set x1 [expr {min([$box xMax], ($i + 1) * $bin)}]
+                set y0 [expr {max([$box yMin], $j * $bin)}]
+                set y1 [expr {min([$box yMax], ($j + 1) * $bin)}]
+                dict incr used "$i $j" [expr {($x1 - $x0) * ($y1 - $y0)}]
+            }
+        }
+    }
+    set moved 0
+    foreach inst $new_insts {
+        lassign [dict get $positions $inst] x y
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        set ci [expr {int($x) / $bin}]
+        set cj [expr {int($y) / $bin}]
+        set chosen ""
+        for {set radius 0} {$radius <= 40 && $chosen eq ""} {incr radius} {
+            set best ""
+            for {set i [expr {$ci - $radius}]} {$i <= $ci + $radius} {incr i} {
+                for {set j [expr {$cj - $radius}]} {$j <= $cj + $radius} {incr j} {
+                    if {max(abs($i - $ci), abs($j - $cj)) != $radius} continue
+                    if {$i < 0 || $j < 0 || $i >= $columns || $j >= $rows} continue
+                    set load [expr {[dict exists $used "$i $j"] ? [dict get $used "$i $j"] : 0}]
+                    if {$load + $area > $limit} continue
+                    set distance [expr {hypot($i - $ci, $j - $cj)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $i $j]
+                    }
+                }
+            }
+            if {$best ne ""} {
+                set chosen [lrange $best 1 2]
+            }
+        }
+        if {$chosen ne ""} {
+            lassign $chosen i j
+            dict incr used "$i $j" $area
+            if {$i != $ci || $j != $cj} {
+                # the same place within the chosen bin as within its own
+                set x [expr {$i * $bin + (int($x) % $bin)}]
+                set y [expr {$j * $bin + (int($y) % $bin)}]
+                incr moved
+            }
+        }
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+    }
+    utl::info FLW 1043 "$moved of [llength $new_insts] new gates moved to a bin with room"
 }
 
 proc final_eco_mean {points} {
