@@ -459,35 +459,38 @@ proc final_eco_mean {points} {
     return [list [expr {$sx / $count}] [expr {$sy / $count}]]
 }
 
-# The final partition's obstructions, added to the partition's master in the
-# database: the final partition's cells reach 0.59 um further west than the
-# base's, so its LEF obstructs from x = 0.493 um where the base's did from
-# 1.08 um (both LEFs, OBS). The nets that the base top routed there are
-# listed for routing again by final_strips.py.
-proc final_partition_obstructions {lef_file} {
+# The final partition's view in place of the base's: the final partition's
+# cells reach 0.59 um further west than the base's, so its LEF obstructs M1
+# to M6 from x = 0.493 um where the base's did from 1.08 um, and sign-off's
+# macros check compares the layout's master with the final LEF. The final
+# LEF is read as a library of another name, the partitions take its master
+# (same pins), the base's library goes, and the final LEF is read again under
+# its own name for the partitions to take. Pins and wires stay. Run 47 first
+# added the final obstructions to the base's master instead, which the
+# macros check failed (12 differences). The nets that the base top routed
+# on the newly obstructed ground are listed for routing again by
+# final_strips.py.
+proc final_partition_master {lef_file} {
     set db [ord::get_db]
-    set tech [$db getTech]
-    set master [$db findMaster l1i_partition]
-    set handle [open $lef_file]
-    set text [read $handle]
-    close $handle
-    if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text match body]} {
-        utl::error FLW 1039 "No OBS section in $lef_file"
-    }
-    set dbu [$tech getDbUnitsPerMicron]
-    set layer ""
-    set added 0
-    foreach line [split $body "\n"] {
-        if {[regexp {LAYER\s+(\S+)\s*;} $line match name]} {
-            set layer [$tech findLayer $name]
-        } elseif {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line match x0 y0 x1 y1]} {
-            if {$layer eq "" || $layer eq "NULL"} {
-                utl::error FLW 1040 "A RECT of $lef_file's OBS has no known layer"
-            }
-            odb::dbBox_create $master $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {
-                expr {round($value * $dbu)}}]
-            incr added
+    set block [ord::get_db_block]
+    set name [file rootname [file tail $lef_file]]
+    set staging $::env(RESULTS_DIR)/${name}_staging.lef
+    file copy -force $lef_file $staging
+    foreach {file lib_name} [list $staging ${name}_staging $lef_file $name] {
+        set old_lib [[$db findMaster l1i_partition] getLib]
+        read_lef -library $file
+        set master [[$db findLib $lib_name] findMaster l1i_partition]
+        if {$master eq "NULL"} {
+            utl::error FLW 1039 "$file has no l1i_partition"
         }
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "l1i_partition" && ![$inst swapMaster $master]} {
+                utl::error FLW 1040 "[$inst getName] does not take the master of $file"
+            }
+        }
+        odb::dbLib_destroy $old_lib
     }
-    utl::info FLW 1041 "$added obstructions of $lef_file added to l1i_partition"
+    file delete $staging
+    set obstructions [llength [[$db findMaster l1i_partition] getObstructions]]
+    utl::info FLW 1041 "l1i_partition now from $lef_file, $obstructions obstructions"
 }

@@ -630,9 +630,10 @@ foreach line [split [read $handle] "\n"] {
             source $::env(TOP_HOOKS_DIR)/final_eco.tcl
             lappend changed {*}[apply_netlist_patch [lindex $line 1]]
         }
-        obstructions {
+        partition {
+            # the final partition's view (final_eco.tcl)
             source $::env(TOP_HOOKS_DIR)/final_eco.tcl
-            final_partition_obstructions [lindex $line 1]
+            final_partition_master [lindex $line 1]
         }
         nudge {
             # four placement sites to the east, legalised below

@@ -158,15 +158,14 @@ define top_eco_apply
 endef
 
 # A netlist patch on the routed database (final_eco.tcl): the extraction of
-# a misses session, then one apply session whose list holds the patch
-# (TOP_NETLIST_PATCH), the obstructions of the partition's LEF that the
-# partition instances get (TOP_NETLIST_LEF) and the nets to route again
-# (TOP_NETLIST_REROUTE)
+# a misses session, then one apply session whose list holds the partition
+# view that the partition instances take (TOP_NETLIST_LEF), the patch
+# (TOP_NETLIST_PATCH) and the nets to route again (TOP_NETLIST_REROUTE)
 .PHONY: top-netlist-eco
 top-netlist-eco:
 	HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
 	  RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_patch
-	{ echo "obstructions $(abspath $(TOP_NETLIST_LEF))"; echo "netlist $(abspath $(TOP_NETLIST_PATCH))"; \
+	{ echo "partition $(abspath $(TOP_NETLIST_LEF))"; echo "netlist $(abspath $(TOP_NETLIST_PATCH))"; \
 	  cat $(TOP_NETLIST_REROUTE); } > $(TOP_RESULTS)/5_6_hold_eco.txt
 	$(call top_eco_apply,patch)
 
