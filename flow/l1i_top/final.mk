@@ -72,7 +72,16 @@ FINAL_TOP_ARGS = TOP_WORK=$(CURDIR)/$(FINAL_TOP_WORK) \
 # then FINAL_ECO_ROUNDS rounds of the routed ECO and the finish. The work is
 # redone when the content of its inputs changes.
 BASE_TOP_RESULTS = build/l1i_top/results/asap7/l1i_top/base
-FINAL_ECO_ROUNDS = 2
+# One round, as run 47 took, and no flat round (run 45's broke the slew
+# limit on the base)
+FINAL_ECO_ROUNDS = 1
+FINAL_FLAT_ROUND = 0
+# SLVT twins swapped last, chosen on run 47's sign-off extraction after its
+# round: the launch leaf of u_filter.sweep_active (setup -4.7 ps into five
+# upload table registers) and the eight RVT and LVT patch gates in front of
+# u_miss_arbiter.blocked[1][8] (-1.0 ps). Its names hold for a patch of
+# run 46's database; on another base the list is chosen again (empty: none).
+FINAL_TWINS = flow/l1i_top/final_twins.txt
 FINAL_PATCH_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
@@ -80,7 +89,7 @@ FINAL_PATCH_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_
 FINAL_ECO_INPUTS = $(addprefix $(BASE_TOP_RESULTS)/,5_route.odb 5_route.sdc 6_final.def 1_2_yosys.v) \
     $(FINAL_TOP_RESULTS)/1_2_yosys.v $(FINAL_PARTITION_VIEWS) $(PARTITION_DIR)/l1i_partition.lef \
     $(addprefix flow/l1i_top/,final_patch.py final_strips.py final_eco.tcl hold_eco.tcl twin_eco.tcl \
-    trunk_trim.tcl port_registers.tcl repeaters.tcl top.mk final.mk)
+    trunk_trim.tcl port_registers.tcl repeaters.tcl top.mk final.mk final_twins.txt)
 FINAL_ECO_STAMP = $(FINAL_TOP_WORK)/stamps/eco.sha
 
 .PHONY: final-top final-top-synth final-top-eco final-top-abstract
@@ -97,7 +106,7 @@ final-top-eco: final-top-synth
 	  [ -f $$file ] || { echo "$$file is missing: run make top-final first"; exit 1; }; \
 	done
 	@mkdir -p $(dir $(FINAL_ECO_STAMP))
-	@{ sha256sum $(FINAL_ECO_INPUTS); echo '$(FINAL_ECO_ROUNDS) $(TOP_FLAT_ROUND)'; } | sha256sum > $(FINAL_ECO_STAMP).new
+	@{ sha256sum $(FINAL_ECO_INPUTS); echo '$(FINAL_ECO_ROUNDS) $(FINAL_FLAT_ROUND)'; } | sha256sum > $(FINAL_ECO_STAMP).new
 	@if cmp -s $(FINAL_ECO_STAMP).new $(FINAL_ECO_STAMP) && [ -f $(FINAL_TOP_RESULTS)/6_final.gds ]; then \
 	  echo "final-top-eco: up to date"; rm $(FINAL_ECO_STAMP).new; \
 	else \
@@ -121,7 +130,8 @@ final-top-eco-run:
 	  TOP_NETLIST_LEF=$(FINAL_PARTITION_DIR)/l1i_partition.lef \
 	  TOP_NETLIST_REROUTE=$(FINAL_TOP_RESULTS)/5_6_final_reroute.txt
 	$(MAKE) --no-print-directory top-eco-rounds $(FINAL_TOP_ARGS) TOP_ECO_ROUNDS=$(FINAL_ECO_ROUNDS)
-	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco $(FINAL_TOP_ARGS)
+	[ $(FINAL_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco $(FINAL_TOP_ARGS)
+	[ -z "$(FINAL_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list $(FINAL_TOP_ARGS) TOP_TWIN_LIST=$(FINAL_TWINS)
 	$(MAKE) --no-print-directory top-finish $(FINAL_TOP_ARGS)
 
 # ----------------------------------------------------------------------------

@@ -169,6 +169,13 @@ top-netlist-eco:
 	  cat $(TOP_NETLIST_REROUTE); } > $(TOP_RESULTS)/5_6_hold_eco.txt
 	$(call top_eco_apply,patch)
 
+# SLVT twins from a list (TOP_TWIN_LIST: instance and twin master a line),
+# swapped on the routed database as it stands; no routing
+.PHONY: top-twin-list
+top-twin-list:
+	TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(abspath $(TOP_TWIN_LIST)) $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_11_twin_list
+
 # Finish and GDS of the routed database as it stands
 .PHONY: top-finish
 top-finish:
