@@ -143,6 +143,8 @@ partition-abstract: $(PARTITION_DIR)/$(PARTITION_ABSTRACT_SOURCE).odb
 	    RUN_SCRIPT=flow/scripts/partition_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    || exit 1; \
 	done
+	[ "$(ABSTRACT_OBS_TRIM)" != 1 ] || $(PYTHON_EXE) flow/scripts/abstract_obs.py \
+	  $(PARTITION_DIR)/l1i_partition.lef $(PARTITION_DIR)/$(PARTITION_ABSTRACT_SOURCE).def
 
 # Placed timing at the slow corner in mode func, with placement parasitics
 .PHONY: partition-timing
@@ -266,7 +268,10 @@ FINAL_PARTITION_DIR = build/l1i_partition_final
 # the base partition's scripts give the base database unchanged. A register
 # clock pin still above SLEW_ECO_CLOCK_PS after the slew swap is moved to a
 # sibling leaf before the final database is written (final_clock_leaf.tcl).
-FINAL_PARTITION_ARGS = PARTITION_DIR=$(FINAL_PARTITION_DIR) \
+# The final partition's LEF gets obstructions per layer (abstract_obs.py):
+# its blanket ones met the top's M6 grid at the partitions' west edge (run
+# 47). The base's stays as run 46 was built on it.
+FINAL_PARTITION_ARGS = ABSTRACT_OBS_TRIM=1 PARTITION_DIR=$(FINAL_PARTITION_DIR) \
                        PARTITION_DESIGN_JSON=$(ECO_SRC)/designs/l1i_partition.json \
                        PARTITION_ORFS_ARGS='SLEW_ECO_CLOCK_PS=60 PRE_FINAL_REPORT_TCL=flow/scripts/final_clock_leaf.tcl'
 
