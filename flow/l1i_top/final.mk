@@ -96,8 +96,10 @@ FINAL_ECO_STAMP = $(FINAL_TOP_WORK)/stamps/eco.sha
 final-top-synth: final-partition-views
 	$(MAKE) --no-print-directory top-synth $(FINAL_TOP_ARGS)
 
+# -o names the database as the sub-make's targets do, with the full path:
+# with the relative one, run 47c's views started the top again from synthesis.
 final-top-abstract: final-partition-views
-	$(MAKE) --no-print-directory top-abstract $(FINAL_TOP_ARGS) -o $(FINAL_TOP_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory top-abstract $(FINAL_TOP_ARGS) -o $(CURDIR)/$(FINAL_TOP_RESULTS)/6_final.odb
 
 final-top: final-top-eco
 
