@@ -19,7 +19,8 @@ Dentil-L1I specification, and the pin protocols in the Dentil-L1I interface
 specification.
 
 These notes cover the base revision. The final revision adds a next-line
-prefetcher inside the same outline and pins (section 11).
+prefetcher inside the same outline and pins (section 11), whose views are
+gathered by ``make final-handoff-views``.
 
 1.1 Status
 ----------
@@ -63,6 +64,10 @@ The state of each level is given below.
    * - ``l1i_partition`` final revision
      - run 28
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
+   * - ``l1i_top`` final revision
+     - run 47c
+     - Run 47c: slack, electrical, frozen, equiv, lvs, routing, clocks and ir
+       pass; DRC and mutants were running when this was written (section 11).
 
 Both levels are signed off, and the targets check passes on run 46. The
 project's own flat timing across the hierarchy still fails (section 12),
@@ -1059,8 +1064,8 @@ IR analyses of the macros with them.
 
 The final revision adds a next-line prefetcher to the partition and a
 demand-first miss arbiter to the top (Dentil-L1I specification, section 12).
-Its views are not part of this handoff, and for integration it changes the
-following:
+Its views are gathered apart from the base's (``make final-handoff-views``,
+``build/handoff/final``), and for integration it changes the following:
 
 * No port, pin position or outline changes. The partition must close in the
   same outline at about 54% utilisation.
@@ -1099,11 +1104,25 @@ below.
      - +8.7 ps
      - +2.0 ps
 
-The final top is built from the patched sources on the base top's pin,
-outline, macro and grid scripts (run 29), since the flow has no step that
-applies a changed netlist to a routed database. Routed in run 32, it keeps
-the base top's pins, pin order and outline and passes the clocks check, and
-is open on timing, slew and routing. Its views are not yet written.
+The final top is an ECO on the signed-off base top (Dentil-L1I
+specification, section 12.9, run 47): the base top's routed database with
+the drop's netlist patch in the miss arbiter (12 new registers, 23 changed,
+609 gates), the final partition's view, one round of the routed ECO stage
+and SLVT twins on two paths. It keeps the base top's outline, pins, pin
+order, macros, grid and clock tree, and every cell and wire that the patch
+does not touch. Run
+47c's whole sign-off run passed slack at every corner, electrical,
+frozen (pins, pin order and outline of run 46), equiv and rtl (the layout
+proved equal to the final synthesis and to the RTL), gatesim, lvs,
+routing, macros, clocks and ir, and was still running DRC and the mutants
+when these notes were written. Its pins equal run 46's shape for shape.
+
+The final partition's LEF carries its obstructions layer by layer
+(``abstract_obs.py``): the blanket obstruction that the abstract writer
+gives every layer reached 0.59 um further west than the base's, because
+of four M2 to M4 wires west of the partition's core, and met the top's M6
+grid at the partitions' west edge in sign-off's routing check (run 47). M5
+and M6 are obstructed from 1.08 um as in the base, M2 to M4 from 0.493 um.
 
 12 Open items
 =============
@@ -1170,9 +1189,19 @@ views of the base revision.
      - 21
    * - Handoff
      - The base views were gathered from runs 21 and 46 by ``make
-       handoff-views`` (section 2.2). ``make handoff`` has not been run
-       whole from a clean checkout.
-     - 21, 46
+       handoff-views`` (section 2.2), and the final revision's from runs 28
+       and 47c by ``make final-handoff-views`` (``build/handoff/final``,
+       with its manifest). ``make handoff`` and ``make final-handoff`` have
+       not been run whole from a clean checkout.
+     - 21, 28, 46, 47c
+   * - Final revision
+     - The final top gives SIGNOFF PASS (run 47c), but had no ``--release``
+       run. Its flat timing fails (setup -8.2 ps on 24 endpoints, the
+       ``op_ready`` inputs into the op buffers' data registers of three
+       final partitions; hold -2.5 ps at two upload table registers from
+       upload inputs). The final partition's utilisation reads 55.9%
+       against the targets check's band of 45 to 55%.
+     - 28, 47c
    * - SRAM views
      - Typical views only and no layout. Timing, power and IR drop of the
        macros are estimates (section 10).

@@ -1614,15 +1614,22 @@ cell and wire:
   same cluster's tag bit 0), on the sibling's clock leaf and scan enable,
   and is stitched into the sibling's chain after it. Each changed register's
   D input, or the first hold cell in front of it, moves to the new cone. The
-  old gates that then drive nothing are removed (136 on run 46). The final
-  partition's LEF obstructs 0.59 um more of its west edge than the base's
-  (M1 to M6): the database's partition master gets the final obstructions,
-  and the top nets that the base routed there (``final_strips.py``) are
-  routed again.
+  old gates that then drive nothing are removed (136 on run 46). The
+  partitions take the final partition's LEF master. Its obstructions are
+  written layer by layer (``abstract_obs.py``): four M2 to M4 wires of the
+  final partition run 0.59 um west of its core, where the base's had none,
+  and M5 and M6 stay obstructed from the core's edge, clear of the top's
+  M6 grid at the partitions' west edge. The top nets that the base routed
+  on the newly obstructed ground (``final_strips.py``) are routed again.
+* The new gates are spread to 5 um bins with room (at most 30% of a bin's
+  area in cells) and padded by 4 sites before the legalisation, since at
+  their pins' mean most of them fell into one 20 um stretch beside the
+  arbiter's old logic, where the router did not converge (run 47).
 * The apply session of the routed ECO (section 9.3) places the new cells
   with every other cell fixed and routes what changed. ``FINAL_ECO_ROUNDS``
   rounds of the routed ECO follow on the final partition's views, then the
-  finish.
+  SLVT twins listed in ``flow/l1i_top/final_twins.txt`` (chosen on run 47's
+  sign-off extraction) and the finish.
 
 The routed SDC of the base loses the case analysis on ``miss_tag[2]`` and
 ``miss_type[0]`` (section 12.4) and keeps the rest. Sign-off's ``equiv``

@@ -60,6 +60,8 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 44   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 45   l1i_top        7204c4e       GDS, sign-off      +5.3       0           +0.6      0         . (0)  6,850 um2
 46   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
+47   l1i_top final  eco/ on 46    GDS, sign-off      -4.7       -22.1       +0.3      0         . (0)  .
+47c  l1i_top final  eco/ on 46    GDS, sign-off      +1.2       0           +0.3      0         . (0)  .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -131,6 +133,12 @@ failed (8 slew pins), so its DRC column is blank, and its area is the
 flow's figure, which reads 6,847 um2 on run 44. Run 46 applies that trim
 alone to run 44; its whole run gives SIGNOFF PASS with the same figures and
 rewrote the top's rows of ``signoff.csv``, and it is the judged top.
+Run 47 is the final revision's top as an ECO on run 46: the drop's netlist
+patch, routed, and one round of the routed ECO stage; its sign-off run was
+stopped after its slack, routing, IR and LVS lines (setup -4.7 ps on 6
+endpoints, 5 M6 shorts against the final partition's blanket obstruction),
+so its DRC column is blank. Run 47c adds nine SLVT twins and the final
+partition's LEF with obstructions per layer, and is the judged final top.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 partition of run 21, the final partition of run 28 and the top of run 46.
 The sign-off's ``record`` check compares later runs with them.

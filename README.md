@@ -10,16 +10,19 @@ control registers. There are 72 SRAM macros in all.
 
 ![Routed partition l1i_partition, run 21](runs/l1i_partition_routed.png)
 
-The design is **not signed off**: both levels and the final revision's
-partition give SIGNOFF PASS, and so does the targets check, but the
-project's own flat timing still fails, and no single `make signoff` run
-from a clean checkout has rebuilt them. The partition of the committed flow
-(run 21) gives SIGNOFF PASS in both modes at every corner, again in a whole
-run on the RTL of commit 7204c4e (29 checks) and in a `--release` run (29
-checks), and the final revision's partition, built from the patches in
-`eco/` with the base's pins, pin order and outline, gives SIGNOFF PASS in a
-whole run on run 28's database (29 checks, mutants 100% and 95%) and in a
-`--release` run (30 checks).
+The design is **not signed off**: all four levels of both revisions give
+SIGNOFF PASS (the base partition and top, the final partition and the final
+top), and the base's targets check passes, but the project's own flat
+timing still fails on both revisions, the final partition's utilisation is
+0.9 points over the targets check's band, the final top has had no
+`--release` run, and no single `make signoff` run from a clean checkout has
+rebuilt them. Release 1.0 is therefore not declared. The partition of the
+committed flow (run 21) gives SIGNOFF PASS in both modes at every corner,
+again in a whole run on the RTL of commit 7204c4e (29 checks) and in a
+`--release` run (29 checks), and the final revision's partition, built from
+the patches in `eco/` with the base's pins, pin order and outline, gives
+SIGNOFF PASS in a whole run on run 28's database (29 checks, mutants 100%
+and 95%) and in a `--release` run (30 checks).
 
 The top gives SIGNOFF PASS on run 46 (29 checks with `--record`, and 30
 checks in a `--release` run): run 37's
@@ -61,23 +64,29 @@ brought `clk_ctl` within 30 ps of the `clk` register mean at both corners
 The final RTL drop, a next-line prefetcher, is specified (specification
 section 12), reviewed (review table, P1 to P3), model-checked, and written as
 patches in `eco/` with its bench (`+test=prefetch`). Its partition is signed
-off as above. Its top is built from the patched sources on the base top's
-pin, outline, macro and grid scripts (`make final-top`, run 29), with its
-own sign-off configuration holding it to the base's pins, pin order and
-outline. Routed in run 32 and judged by four checks alone, it keeps the
-base's pins, pin order and outline (frozen passes) and passes clocks, and
-misses setup by 87.7 ps, hold by 32.5 ps and the slew limit on 19 pins, with
-13 router markers. The base's routed ECO was started on it, and the system
-stopped that run for want of memory while another top's router ran; it was
-not run again. Run 32 predates the new grid and the views' input slew
-limit. The final top was built again from synthesis to global route on
-both, with the flow of commit 567cd1b, and read the same figures as the
-build before (setup -1.6 ps and hold -59.7 ps after the global-route
-repair). It was not routed: its router was started once and stopped
-within minutes, when free memory fell to 7 GB beside a top sign-off run.
-It takes 24 GB and does not fit beside the base's ECO rounds (26 GB) or
-the top's sign-off runs on this 47 GB machine, and those took the
-machine's time.
+off as above. Its top is an ECO on the signed-off base top (`make
+final-top`, specification section 12.9, run 47): `final_patch.py` cuts the
+netlist patch from the synthesis of the patched sources (12 new arbiter
+registers, 23 changed ones and their 609 gates), `final_eco.tcl` makes it in
+a copy of run 46's routed database with the new registers on their
+siblings' clock leaves and scan chains and the dead gates removed, and the
+partitions take the final partition's view. The routed ECO stage then places
+and routes what changed (router markers 3,409 to 0) and one round mends hold
+on the newly live `miss_tag[2]` inputs. Sign-off's `equiv` proves the final
+layout equal to the final synthesis register by register, and `frozen` holds
+it to run 46's pins, pin order and outline. Run 47's whole run left setup at
+-4.7 ps on 6 endpoints and 5 M6 shorts against the final partition's
+blanket LEF obstruction; SLVT twins on the two paths (run 47b) and the
+final partition's LEF with obstructions per layer (run 47c) answer both.
+Run 47c's whole sign-off run (with `--record`) passed 26 checks, slack
+(setup and hold at every corner), electrical, frozen, equiv, rtl,
+gatesim, lvs, routing, macros, clocks and ir among them, and was still
+running DRC (151 of 378 windows done, all clean so far) and the mutants
+when this was written; its verdict is given below the table when it ends.
+The final top's pins equal run 46's shape for shape (6,257 shapes of 5,805
+pins), its own targets pass (`clk_ctl` +25.0 ps at SS and -29.2 ps at FF,
+partition clock pins within 9.5 and 11.4 ps), and the scan shift passes
+all 36 chains.
 
 ## Targets and results
 
@@ -134,28 +143,38 @@ corner a session; `--release` runs of both partitions; the hand-off views
 of the base revision (`make handoff-views`, runs 21 and 46); the targets
 that sign-off does not measure (own check, run 46); the own checks for flat
 timing and for those targets (run 10);
-the final drop's specification, review, models, RTL and bench patches.
+the final drop's specification, review, models, RTL and bench patches; the
+final top as an ECO on run 46 (run 47c, SIGNOFF PASS in a whole run with
+`--record`, pins identical shape for shape to run 46's), with its LEF and
+Liberty views written one corner a session; the hand-off views of the final
+revision (`make final-handoff-views`, runs 28 and 47c); the scan shift
+through all 36 chains of the final top (run 47c).
 
 Open:
 flat timing on run 46 (setup -12.3 ps on 110 endpoints, the east fill bus
 into the fill unit data registers of two partitions behind their input
 hold cells; hold -3.8 ps on 4, worst a miss arbiter register from a
-partition's `miss_addr`). Run 45's flat round closed flat hold and left
-setup at -5.1 ps, but its routed round broke the slew limit on 8 pins; a
-further round on run 45, or the flat round within the make flow's rounds,
-was not run. The `clk_ctl` mean sits 1.2 ps inside its limit at FF. The
-routed ECO still chooses each change on the timing before the round, and
-its routing of neighbours' nets lengthens some of them. The final top was
-built again to global route and must be routed on the new grid, the new
-clock tree and the final partition views with the input slew limit, then
-go through the routed ECO and a whole sign-off run; its views and the
-final revision's hand-off set were not gathered, and release 1.0 is not
-declared. The top's own logic is 81% over its planned cell count. The
-partition level's nine surviving mutants were not examined (run 06).
-`make signoff` and `make handoff` are written but were never run whole
-from a clean checkout, and the top's signed-off database came from rounds
-run stage by stage on sign-off's extraction, where `make` runs four rounds
-on the flow's own and then the flat round.
+partition's `miss_addr`) and on the final revision (run 47c: setup -8.2 ps
+on 24 endpoints, `op_ready` inputs into the op buffers' data registers of
+three final partitions; hold -2.5 ps at two upload table registers from
+upload inputs). Run 45's flat round closed flat hold and left setup at
+-5.1 ps, but its routed round broke the slew limit on 8 pins; a further
+round on run 45, or the flat round within the make flow's rounds, was not
+run. The final partition's utilisation reads 55.9% in the targets check
+(band 45 to 55%, specification section 7.1 estimates about 54%). The final
+top had no `--release` run, so release 1.0 is not declared. The `clk_ctl`
+mean sits 1.2 ps inside its limit at FF on the base and 0.8 ps on the
+final top. The routed ECO still chooses each change on the timing before
+the round, and its routing of neighbours' nets lengthens some of them. The
+final top's last twins were chosen on its own sign-off extraction and are
+listed in `flow/l1i_top/final_twins.txt`, whose names hold for a patch of
+run 46's database. The top's own logic is 81% over its planned cell
+count. The partition level's nine surviving mutants were not examined (run
+06). `make signoff` and `make handoff` are written but were never run whole
+from a clean checkout, and the top's signed-off databases came from rounds
+run stage by stage on sign-off's extraction (run 47's as the make targets
+of commits b1718c9 to b09f94f, run by hand), where `make` runs four rounds
+on the flow's own and then the flat round for the base.
 
 ## Use
 
@@ -168,14 +187,15 @@ the protocol models.
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sources, bench, mutants and coverage of both levels; the four-state reset check; the partition through placement with its floorplan check and early sign-off; the top's netlist with early sign-off |
-| `make signoff` | rebuilds both levels to GDS and the partition's views, then runs `signoff` on each level and the project's own checks (hours, outside CI) |
+| `make signoff` | rebuilds both levels of both revisions to GDS and the partitions' views, then runs `signoff` on each level and the project's own checks (hours, outside CI) |
 | `make partition-final`, `make partition-abstract` | partition to GDS; its LEF and Liberty views, one corner a session |
 | `make top-final`, `make top-abstract` | top to GDS on the partition's views; its LEF and Liberty views |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF by corner and SDC by mode of both base levels, in `build/handoff/`, with a manifest |
 | `make handoff-views` | the same gathering alone, from the folders that `PARTITION_DIR` and `TOP_WORK` name |
 | `make top-flat-eco` | the flat round alone on a routed top (`TOP_FLAT_ROUND=0` leaves it out of `top-route`) |
 | `make eco-source`, `make final-partition`, `make final-signoff` | the final RTL drop: patched copy of the sources, its partition to GDS, its sign-off against the base |
-| `make final-partition-views`, `make final-top`, `make final-top-signoff`, `make final-handoff` | the final partition's views; the final top to GDS on the base top's floorplan scripts; its sign-off against the base top; the hand-off views of both final levels |
+| `make final-partition-views`, `make final-top`, `make final-top-signoff`, `make final-handoff` | the final partition's views (its LEF with obstructions per layer); the final top as an ECO on the base top's routed database (netlist patch, one routed ECO round, the twins of `flow/l1i_top/final_twins.txt`, finish and GDS); its sign-off against the base top; the hand-off views of both final levels |
+| `make final-checks`, `make final-handoff-views` | flat timing, targets and scan shift of the final revision; the final revision's views gathered alone |
 | `make flat-timing` | the top with the eight partitions from both levels' sign-off netlists and parasitics, in sta |
 | `make targets` | the specification targets that `signoff` does not measure, on the final databases |
 | `make xcheck`, `make scan-shift` | four-state reset check; scan shift through every chain |
