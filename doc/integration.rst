@@ -1195,8 +1195,9 @@ views of the base revision.
        not been run whole from a clean checkout.
      - 21, 28, 46, 47c
    * - Final revision
-     - The final top gives SIGNOFF PASS (run 47c), but had no ``--release``
-       run. Its flat timing fails (setup -8.2 ps on 24 endpoints, the
+     - The final top's whole sign-off run (run 47c) passed every check
+       that had ended when these notes were written, with DRC and the
+       mutants still running, and no ``--release`` run was made. Its flat timing fails (setup -8.2 ps on 24 endpoints, the
        ``op_ready`` inputs into the op buffers' data registers of three
        final partitions; hold -2.5 ps at two upload table registers from
        upload inputs). The final partition's utilisation reads 55.9%

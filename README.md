@@ -10,9 +10,10 @@ control registers. There are 72 SRAM macros in all.
 
 ![Routed partition l1i_partition, run 21](runs/l1i_partition_routed.png)
 
-The design is **not signed off**: all four levels of both revisions give
-SIGNOFF PASS (the base partition and top, the final partition and the final
-top), and the base's targets check passes, but the project's own flat
+The design is **not signed off**: the base partition, the base top and the
+final partition give SIGNOFF PASS, the final top's whole sign-off run
+(run 47c) had passed 26 checks with its DRC and mutants still running when
+this was written, and the base's targets check passes, but the project's own flat
 timing still fails on both revisions, the final partition's utilisation is
 0.9 points over the targets check's band, the final top has had no
 `--release` run, and no single `make signoff` run from a clean checkout has
@@ -144,8 +145,8 @@ of the base revision (`make handoff-views`, runs 21 and 46); the targets
 that sign-off does not measure (own check, run 46); the own checks for flat
 timing and for those targets (run 10);
 the final drop's specification, review, models, RTL and bench patches; the
-final top as an ECO on run 46 (run 47c, SIGNOFF PASS in a whole run with
-`--record`, pins identical shape for shape to run 46's), with its LEF and
+final top as an ECO on run 46 (run 47c, 26 checks of its whole sign-off
+run passed, pins identical shape for shape to run 46's), with its LEF and
 Liberty views written one corner a session; the hand-off views of the final
 revision (`make final-handoff-views`, runs 28 and 47c); the scan shift
 through all 36 chains of the final top (run 47c).
