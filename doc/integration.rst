@@ -66,8 +66,7 @@ The state of each level is given below.
      - SIGNOFF PASS in a whole run with ``--record`` (section 11).
    * - ``l1i_top`` final revision
      - run 47c
-     - Run 47c: slack, electrical, frozen, equiv, lvs, routing, clocks and ir
-       pass; DRC and mutants were running when this was written (section 11).
+     - SIGNOFF PASS in a whole run with ``--record`` (section 11).
 
 Both levels are signed off, and the targets check passes on run 46. The
 project's own flat timing across the hierarchy still fails (section 12),
@@ -1114,8 +1113,8 @@ does not touch. Run
 47c's whole sign-off run passed slack at every corner, electrical,
 frozen (pins, pin order and outline of run 46), equiv and rtl (the layout
 proved equal to the final synthesis and to the RTL), gatesim, lvs,
-routing, macros, clocks and ir, and was still running DRC and the mutants
-when these notes were written. Its pins equal run 46's shape for shape.
+routing, macros, clocks, ir, DRC and the mutants: SIGNOFF PASS. Its pins
+equal run 46's shape for shape.
 
 The final partition's LEF carries its obstructions layer by layer
 (``abstract_obs.py``): the blanket obstruction that the abstract writer
@@ -1195,9 +1194,8 @@ views of the base revision.
        not been run whole from a clean checkout.
      - 21, 28, 46, 47c
    * - Final revision
-     - The final top's whole sign-off run (run 47c) passed every check
-       that had ended when these notes were written, with DRC and the
-       mutants still running, and no ``--release`` run was made. Its flat timing fails (setup -8.2 ps on 24 endpoints, the
+     - The final top gives SIGNOFF PASS in a whole run with ``--record``
+       (run 47c), but no ``--release`` run was made. Its flat timing fails (setup -8.2 ps on 24 endpoints, the
        ``op_ready`` inputs into the op buffers' data registers of three
        final partitions; hold -2.5 ps at two upload table registers from
        upload inputs). The final partition's utilisation reads 55.9%

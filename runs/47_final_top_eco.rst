@@ -170,9 +170,9 @@ electrical, crossings, slack (36 of 36 items, setup and hold at every
 corner; setup +1.2 ps at SS, hold +0.3 ps at SS, +3.2 ps at FF and +8.3
 ps at TT), corners, lvs, bench, macros (the database's partition master now
 equals the final LEF), power, coverage, clocks, exceptions, constrained,
-sdc, routing (6 of 6), gatesim, rtl and ir. DRC (151 of 378 windows done
-and clean) and the mutants were still running when this record was
-written.
+sdc, routing (6 of 6), gatesim, rtl, ir, mutants and DRC, and gives
+SIGNOFF PASS (30 checks); the record wrote the final top's rows of
+``runs/signoff.csv``.
 
 The final top's pins, read by ``scripts/pin_table.tcl`` from run 46's and
 run 47c's databases, are identical: 6,257 shapes of 5,805 pins, name,

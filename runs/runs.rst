@@ -61,7 +61,7 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 45   l1i_top        7204c4e       GDS, sign-off      +5.3       0           +0.6      0         . (0)  6,850 um2
 46   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 47   l1i_top final  eco/ on 46    GDS, sign-off      -4.7       -22.1       +0.3      0         . (0)  .
-47c  l1i_top final  eco/ on 46    GDS, sign-off      +1.2       0           +0.3      0         . (0)  .
+47c  l1i_top final  eco/ on 46    GDS, whole run     +1.2       0           +0.3      0         0 (0)  .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's

@@ -48,3 +48,20 @@ l1i_top,setup_slack_ns,0.00221
 l1i_top,synth_cells,29033
 l1i_top,timed_endpoints,43115
 l1i_top,wire_length_um,945064
+l1i_top-final,bench_cycles,12835
+l1i_top-final,bench_filter_lookups_per_cycle,0.5
+l1i_top-final,bench_hit_latency_cycles,5
+l1i_top-final,bench_hit_ops_per_cycle,4
+l1i_top-final,cell_area_um2,6730.52
+l1i_top-final,core_area_um2,181037
+l1i_top-final,die_area_um2,183414
+l1i_top-final,excepted_endpoints,8
+l1i_top-final,exceptions,14
+l1i_top-final,hold_slack_ns,0.000298
+l1i_top-final,max_delays_ns,0.3
+l1i_top-final,period_ns,1
+l1i_top-final,power_mw,532.084
+l1i_top-final,setup_slack_ns,0.001156
+l1i_top-final,synth_cells,29301
+l1i_top-final,timed_endpoints,43179
+l1i_top-final,wire_length_um,956031

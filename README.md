@@ -10,10 +10,10 @@ control registers. There are 72 SRAM macros in all.
 
 ![Routed partition l1i_partition, run 21](runs/l1i_partition_routed.png)
 
-The design is **not signed off**: the base partition, the base top and the
-final partition give SIGNOFF PASS, the final top's whole sign-off run
-(run 47c) had passed 26 checks with its DRC and mutants still running when
-this was written, and the base's targets check passes, but the project's own flat
+The design is **not signed off**: all four levels of both revisions give
+SIGNOFF PASS (the base partition and top, the final partition, and the
+final top of run 47c in a whole run with `--record`, 30 checks), and the
+base's targets check passes, but the project's own flat
 timing still fails on both revisions, the final partition's utilisation is
 0.9 points over the targets check's band, the final top has had no
 `--release` run, and no single `make signoff` run from a clean checkout has
@@ -79,11 +79,10 @@ it to run 46's pins, pin order and outline. Run 47's whole run left setup at
 -4.7 ps on 6 endpoints and 5 M6 shorts against the final partition's
 blanket LEF obstruction; SLVT twins on the two paths (run 47b) and the
 final partition's LEF with obstructions per layer (run 47c) answer both.
-Run 47c's whole sign-off run (with `--record`) passed 26 checks, slack
-(setup and hold at every corner), electrical, frozen, equiv, rtl,
-gatesim, lvs, routing, macros, clocks and ir among them, and was still
-running DRC (151 of 378 windows done, all clean so far) and the mutants
-when this was written; its verdict is given below the table when it ends.
+Run 47c's whole sign-off run (with `--record`) gives SIGNOFF PASS with 30
+checks, slack (setup +1.2 ps at SS, hold +0.3 ps at SS and +3.2 ps at
+FF), electrical, frozen, equiv, rtl, gatesim, lvs, DRC, routing, macros,
+clocks, mutants and ir among them.
 The final top's pins equal run 46's shape for shape (6,257 shapes of 5,805
 pins), its own targets pass (`clk_ctl` +25.0 ps at SS and -29.2 ps at FF,
 partition clock pins within 9.5 and 11.4 ps), and the scan shift passes
@@ -145,8 +144,8 @@ of the base revision (`make handoff-views`, runs 21 and 46); the targets
 that sign-off does not measure (own check, run 46); the own checks for flat
 timing and for those targets (run 10);
 the final drop's specification, review, models, RTL and bench patches; the
-final top as an ECO on run 46 (run 47c, 26 checks of its whole sign-off
-run passed, pins identical shape for shape to run 46's), with its LEF and
+final top as an ECO on run 46 (run 47c, SIGNOFF PASS in a whole run with
+`--record`, pins identical shape for shape to run 46's), with its LEF and
 Liberty views written one corner a session; the hand-off views of the final
 revision (`make final-handoff-views`, runs 28 and 47c); the scan shift
 through all 36 chains of the final top (run 47c).
