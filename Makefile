@@ -26,6 +26,11 @@ FORCE:
 
 PARTITION_DIR     = build/l1i_partition
 PARTITION_STAMPS  = $(PARTITION_DIR)/stamps
+# Threshold swaps from a list (instance and master a line), on the routed
+# database after the slew swap. A swap between thresholds keeps footprint and
+# pins, so it needs no routing. The base has none; the final revision's list
+# is flow/l1i_partition/final_twins.txt (run 48).
+PARTITION_TWINS   =
 PARTITION_CONFIG  = flow/l1i_partition/config.mk
 PARTITION_CORES   = 8
 
@@ -77,7 +82,7 @@ $(eval $(call content_stamp,$(PARTITION_STAMPS)/route.sha,\
   $(PARTITION_STAMPS)/cts.sha flow/scripts/pre_grt.tcl,))
 
 $(eval $(call content_stamp,$(PARTITION_STAMPS)/detail_route.sha,\
-  $(PARTITION_STAMPS)/route.sha flow/scripts/slew_eco.tcl,))
+  $(PARTITION_STAMPS)/route.sha flow/scripts/slew_eco.tcl $(PARTITION_TWINS),))
 
 # Stages
 $(PARTITION_DIR)/1_synth.odb: $(PARTITION_STAMPS)/synth.sha
@@ -103,6 +108,7 @@ $(PARTITION_DIR)/5_route.odb: $(PARTITION_STAMPS)/detail_route.sha $(PARTITION_D
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_4_slew_eco
 	SLEW_ECO_APPLY=1 $(PARTITION_ORFS) run RUN_SCRIPT=flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
+	$(if $(PARTITION_TWINS),$(partition_twin_list))
 
 $(PARTITION_DIR)/6_final.odb: $(PARTITION_DIR)/5_route.odb
 	$(PARTITION_ORFS) do-finish
@@ -120,6 +126,22 @@ partition-cts:       $(PARTITION_DIR)/4_cts.odb
 partition-grt:       $(PARTITION_DIR)/5_1_grt.odb
 partition-route:     $(PARTITION_DIR)/5_route.odb
 partition-final:     $(PARTITION_DIR)/6_final.odb $(PARTITION_DIR)/6_final.gds
+
+# The list of threshold swaps (PARTITION_TWINS, defined above) after the slew
+# swap
+define partition_twin_list
+TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(abspath $(PARTITION_TWINS)) $(PARTITION_ORFS) run \
+	  RUN_SCRIPT=flow/l1i_top/twin_eco.tcl RUN_LOG_NAME_STEM=5_5_twin_list
+endef
+
+# The list alone on the routed database as it stands, and the finish and GDS
+# after it, without the stage chain
+.PHONY: partition-twin-list partition-finish
+partition-twin-list:
+	$(partition_twin_list)
+partition-finish:
+	$(PARTITION_ORFS) do-finish
+	$(PARTITION_ORFS) do-gds
 
 # Constraints and taps of the placed partition
 PARTITION_EARLY_ODB ?= $(PARTITION_DIR)/3_place.odb
@@ -272,6 +294,7 @@ FINAL_PARTITION_DIR = build/l1i_partition_final
 # its blanket ones met the top's M6 grid at the partitions' west edge (run
 # 47). The base's stays as run 46 was built on it.
 FINAL_PARTITION_ARGS = ABSTRACT_OBS_TRIM=1 PARTITION_DIR=$(FINAL_PARTITION_DIR) \
+                       PARTITION_TWINS=flow/l1i_partition/final_twins.txt \
                        PARTITION_DESIGN_JSON=$(ECO_SRC)/designs/l1i_partition.json \
                        PARTITION_ORFS_ARGS='SLEW_ECO_CLOCK_PS=60 PRE_FINAL_REPORT_TCL=flow/scripts/final_clock_leaf.tcl'
 
@@ -281,6 +304,15 @@ eco-source:
 
 final-partition: eco-source
 	$(MAKE) --no-print-directory partition-final $(FINAL_PARTITION_ARGS)
+
+# The final partition's threshold swaps (PARTITION_TWINS of
+# FINAL_PARTITION_ARGS), its finish, GDS and views alone, on its routed
+# database as it stands (run 48 took run 28's so)
+.PHONY: final-partition-list
+final-partition-list:
+	$(MAKE) --no-print-directory partition-twin-list $(FINAL_PARTITION_ARGS)
+	$(MAKE) --no-print-directory partition-finish $(FINAL_PARTITION_ARGS)
+	$(MAKE) --no-print-directory partition-abstract $(FINAL_PARTITION_ARGS) -o $(FINAL_PARTITION_DIR)/6_final.odb
 
 final-signoff:
 	signoff run signoff/l1i_partition_final.toml -j $(SIGNOFF_CORES) --out build/signoff/l1i_partition_final

@@ -76,11 +76,16 @@ BASE_TOP_RESULTS = build/l1i_top/results/asap7/l1i_top/base
 # limit on the base)
 FINAL_ECO_ROUNDS = 1
 FINAL_FLAT_ROUND = 0
-# SLVT twins swapped last, chosen on run 47's sign-off extraction after its
-# round: the launch leaf of u_filter.sweep_active (setup -4.7 ps into five
-# upload table registers) and the eight RVT and LVT patch gates in front of
-# u_miss_arbiter.blocked[1][8] (-1.0 ps). Its names hold for a patch of
-# run 46's database; on another base the list is chosen again (empty: none).
+# Threshold swaps last, with no routing. The first nine are SLVT twins
+# chosen on run 47's sign-off extraction after its round: the launch leaf of
+# u_filter.sweep_active (setup -4.7 ps into five upload table registers) and
+# the eight RVT and LVT patch gates in front of u_miss_arbiter.blocked[1][8]
+# (-1.0 ps). The last four go the other way, to RVT, on run 47c's flat
+# timing: the cells in front of u_upload_table.launch_span_1[2] and [9] that
+# no other near-critical path shares, whose flat hold read -2.5 and -2.1 ps
+# at FF with 44 ps or more of setup slack at SS (run 48). Its names hold for
+# a patch of run 46's database; on another base the list is chosen again
+# (empty: none).
 FINAL_TWINS = flow/l1i_top/final_twins.txt
 FINAL_PATCH_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_*.lib* \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
@@ -133,6 +138,13 @@ final-top-eco-run:
 	  TOP_NETLIST_REROUTE=$(FINAL_TOP_RESULTS)/5_6_final_reroute.txt
 	$(MAKE) --no-print-directory top-eco-rounds $(FINAL_TOP_ARGS) TOP_ECO_ROUNDS=$(FINAL_ECO_ROUNDS)
 	[ $(FINAL_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco $(FINAL_TOP_ARGS)
+	[ -z "$(FINAL_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list $(FINAL_TOP_ARGS) TOP_TWIN_LIST=$(FINAL_TWINS)
+	$(MAKE) --no-print-directory top-finish $(FINAL_TOP_ARGS)
+
+# The list and the finish alone, on the final top's routed database as it
+# stands (run 48 took run 47c's so, with the final partition of run 48)
+.PHONY: final-top-list
+final-top-list:
 	[ -z "$(FINAL_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list $(FINAL_TOP_ARGS) TOP_TWIN_LIST=$(FINAL_TWINS)
 	$(MAKE) --no-print-directory top-finish $(FINAL_TOP_ARGS)
 
