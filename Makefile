@@ -28,9 +28,10 @@ PARTITION_DIR     = build/l1i_partition
 PARTITION_STAMPS  = $(PARTITION_DIR)/stamps
 # Threshold swaps from a list (instance and master a line), on the routed
 # database after the slew swap. A swap between thresholds keeps footprint and
-# pins, so it needs no routing. The base has none; the final revision's list
-# is flow/l1i_partition/final_twins.txt (run 48).
-PARTITION_TWINS   =
+# pins, so it needs no routing. The lists were chosen on flat timing: the
+# base's on run 46 with run 21's partition (run 49), the final revision's on
+# run 47c with run 28's (run 48). Their names hold for those databases.
+PARTITION_TWINS   = flow/l1i_partition/base_twins.txt
 PARTITION_CONFIG  = flow/l1i_partition/config.mk
 PARTITION_CORES   = 8
 

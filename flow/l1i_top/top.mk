@@ -59,10 +59,15 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/route.sha,\
   $(TOP_STAMPS)/cts.sha $(TOP_HOOKS)/pre_grt.tcl $(TOP_HOOKS)/trunk_corridors.tcl $(TOP_HOOKS)/post_grt.tcl \
   build/l1i_partition/6_final.gds,))
 
+# Threshold swaps from a list (instance and master a line), last on the
+# routed database, with no routing: flow/l1i_top/base_twins.txt, chosen on
+# run 46's flat timing (run 49). Its names hold for run 46's database.
+TOP_TWINS = flow/l1i_top/base_twins.txt
+
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
   $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl $(TOP_HOOKS)/hold_eco.tcl \
   $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/trunk_trim.tcl $(TOP_HOOKS)/port_registers.tcl \
-  $(TOP_HOOKS)/repeaters.tcl $(TOP_HOOKS)/flat_eco.tcl scripts/flat_timing.tcl,))
+  $(TOP_HOOKS)/repeaters.tcl $(TOP_HOOKS)/flat_eco.tcl scripts/flat_timing.tcl $(TOP_TWINS),))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -120,6 +125,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_gr
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
 	$(MAKE) --no-print-directory top-eco-rounds
 	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco
+	[ -z "$(TOP_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list TOP_TWIN_LIST=$(TOP_TWINS)
 
 # TOP_ECO_ROUNDS rounds of the routed ECO on the routed database as it
 # stands, each with its trunk trim and SLVT twins
@@ -175,6 +181,13 @@ top-netlist-eco:
 top-twin-list:
 	TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(abspath $(TOP_TWIN_LIST)) $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_11_twin_list
+
+# TOP_TWINS, finish and GDS alone on the routed database as it stands (run 49
+# took run 46's so)
+.PHONY: top-list
+top-list:
+	[ -z "$(TOP_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list TOP_TWIN_LIST=$(TOP_TWINS)
+	$(MAKE) --no-print-directory top-finish
 
 # Finish and GDS of the routed database as it stands
 .PHONY: top-finish
