@@ -967,6 +967,19 @@ take SLVT for setup, or the next slower flavour for hold where their setup
 keeps 30 ps, which needs no routing. The round aims at 5 ps of flat setup
 and 3 ps of flat hold.
 
+The flat setup misses that remain lie inside the partition, on inputs
+without an edge register: ``op_ready`` into the op buffers' data registers,
+and north inputs into the fill unit and the reset register behind one or two
+HB4 hold cells. The partition itself therefore takes a short list of
+threshold swaps after its routing (runs 48 and 49): SLVT logic on those paths
+after their hold cells, and an LVT hold cell where two stand in series or
+where the partition alone keeps more than 30 ps of hold at FF. Hold misses
+from a partition output take a slower output buffer and register in the
+partition, and hold misses at the top take RVT cells that no near-critical
+setup path shares. Each list is chosen on the sign-off extraction of the
+databases it names, and a swap between flavours keeps footprint, pins and
+wires.
+
 9.4 Long paths
 --------------
 

@@ -10,8 +10,8 @@ l1i_partition,excepted_endpoints,0
 l1i_partition,exceptions,2
 l1i_partition,hold_slack_ns,0.008652
 l1i_partition,period_ns,1
-l1i_partition,power_mw,58.432
-l1i_partition,setup_slack_ns,0.006162
+l1i_partition,power_mw,58.433
+l1i_partition,setup_slack_ns,0.020118
 l1i_partition,synth_cells,21929
 l1i_partition,timed_endpoints,17004
 l1i_partition,wire_length_um,253985
@@ -26,7 +26,7 @@ l1i_partition-final,excepted_endpoints,0
 l1i_partition-final,exceptions,2
 l1i_partition-final,hold_slack_ns,0.001954
 l1i_partition-final,period_ns,1
-l1i_partition-final,power_mw,58.7457
+l1i_partition-final,power_mw,58.7458
 l1i_partition-final,setup_slack_ns,0.006764
 l1i_partition-final,synth_cells,22747
 l1i_partition-final,timed_endpoints,17340
@@ -43,7 +43,7 @@ l1i_top,exceptions,14
 l1i_top,hold_slack_ns,0.000847
 l1i_top,max_delays_ns,0.3
 l1i_top,period_ns,1
-l1i_top,power_mw,529.291
+l1i_top,power_mw,529.298
 l1i_top,setup_slack_ns,0.00221
 l1i_top,synth_cells,29033
 l1i_top,timed_endpoints,43115
