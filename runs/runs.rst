@@ -62,6 +62,10 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 46   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 47   l1i_top final  eco/ on 46    GDS, sign-off      -4.7       -22.1       +0.3      0         . (0)  .
 47c  l1i_top final  eco/ on 46    GDS, whole run     +1.2       0           +0.3      0         0 (0)  .
+48   l1i_partition  final, eco/   GDS, whole run     +6.8       0           +2.0      0         0 (0)  3,385 um2
+48   l1i_top final  eco/ on 46    GDS, whole run     +1.2       0           +0.3      0         0 (0)  6,731 um2
+49   l1i_partition  be906c8       GDS, whole run     +20.1      0           +8.7      0         0 (0)  3,253 um2
+49   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -139,6 +143,11 @@ stopped after its slack, routing, IR and LVS lines (setup -4.7 ps on 6
 endpoints, 5 M6 shorts against the final partition's blanket obstruction),
 so its DRC column is blank. Run 47c adds nine SLVT twins and the final
 partition's LEF with obstructions per layer, and is the judged final top.
+Runs 48 and 49 take the final revision's partition and top (runs 28 and
+47c) and the base's (runs 21 and 46) with short lists of threshold swaps,
+chosen on flat timing, and need no routing; each level has a whole run with
+``--record`` and a ``--release`` run, and these are the judged databases of
+both revisions. Flat timing passes on both.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
-partition of run 21, the final partition of run 28 and the top of run 46.
+four levels of runs 48 and 49.
 The sign-off's ``record`` check compares later runs with them.

@@ -60,7 +60,7 @@ l1i_top-final,exceptions,14
 l1i_top-final,hold_slack_ns,0.000298
 l1i_top-final,max_delays_ns,0.3
 l1i_top-final,period_ns,1
-l1i_top-final,power_mw,532.084
+l1i_top-final,power_mw,532.085
 l1i_top-final,setup_slack_ns,0.001156
 l1i_top-final,synth_cells,29301
 l1i_top-final,timed_endpoints,43179
