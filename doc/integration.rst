@@ -58,8 +58,8 @@ pin and wire, so the floorplan, pin, clock and grid figures of runs 21, 28,
    * - ``l1i_top``
      - run 49
      - SIGNOFF PASS in a whole run with ``--record`` (29 checks): setup
-       +2.2 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF, as run 46.
-       Its ``--release`` run had not ended when this was written.
+       +2.2 ps at SS, hold +0.8 ps at SS and +3.2 ps at FF, as run 46,
+       and in a ``--release`` run (30 checks).
    * - ``l1i_partition`` final revision
      - run 48
      - SIGNOFF PASS in a whole run with ``--record`` (29 checks) and in a
@@ -67,7 +67,9 @@ pin and wire, so the floorplan, pin, clock and grid figures of runs 21, 28,
    * - ``l1i_top`` final revision
      - run 48
      - SIGNOFF PASS in a whole run with ``--record`` (30 checks): setup
-       +1.2 ps at SS, hold +0.3 ps at SS and +3.5 ps at FF.
+       +1.2 ps at SS, hold +0.3 ps at SS and +3.5 ps at FF. Its
+       ``--release`` run was stopped after 28 passed checks, none failed,
+       and has not been repeated (section 12).
 
 The project's own flat timing across the hierarchy passes on both
 revisions in both modes at both corners (base: setup +1.8 ps, hold +1.7 ps;
@@ -1133,8 +1135,13 @@ and M6 are obstructed from 1.08 um as in the base, M2 to M4 from 0.493 um.
 =============
 
 Every level of both revisions gives SIGNOFF PASS in a whole run with
-``--record`` and in a ``--release`` run (runs 48 and 49), and no item stands
-in the pending sign-off list. The items below are the state of the views
+``--record`` (runs 48 and 49), and no sign-off item stands in the pending
+list. Three levels also pass their ``--release`` runs. The final top's was
+stopped after 28 passed checks, none failed, when the machine that held the
+build folder was shut down, and the databases of runs 48 and 49 were lost
+with it. Run 50 rebuilt both partitions by make from a clean checkout, equal
+to runs 49 and 48 (same swaps, same insertion delays, sign-off figures equal
+to the record), and the tops are rebuilt after them. The items below are the state of the views
 handed over and what stays open.
 
 .. list-table::
@@ -1146,9 +1153,10 @@ handed over and what stays open.
      - Run
    * - Verdicts
      - SIGNOFF PASS at every level of both revisions in whole runs with
-       ``--record`` (``runs/signoff.csv``); the partitions' ``--release``
-       runs pass. The tops' ``--release`` runs had not ended when this was written.
-     - 48, 49
+       ``--record`` (``runs/signoff.csv``); the ``--release`` runs of both
+       partitions and the base top pass. The final top's was stopped after
+       28 passed checks and waits for the tops' rebuild by make (run 50).
+     - 48, 49, 50
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
        46. The figures hold only if the chip grid lands a via stack on

@@ -105,15 +105,17 @@ which compares its figures with the record; ``signoff`` refuses both flags
 in one run. Run 48's first top record run (``-j 5``, beside run 49's top
 run, both partitions' release runs and a CI rehearsal) was killed by the
 kernel's out-of-memory killer 13 minutes in (exit 137); it was run again
-with at most two top runs at a time.
+with at most two top runs at a time. The final top's ``--release`` run
+(``-j 4``) had passed 28 checks, none failed, when the machine was shut
+down; run 50 rebuilds its database.
 
 =========================  ==========================  ==========================
 Level                      whole run, ``--record``     ``--release`` run
 =========================  ==========================  ==========================
 base partition (run 49)    SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks
-base top (run 49)          SIGNOFF PASS, 29 checks     running
+base top (run 49)          SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
 final partition (run 48)   SIGNOFF PASS, 29 checks     SIGNOFF PASS, 30 checks
-final top (run 48)         SIGNOFF PASS, 30 checks     running
+final top (run 48)         SIGNOFF PASS, 30 checks     stopped, 28 passed
 =========================  ==========================  ==========================
 
 ==================================  ============  ============  ============  ============

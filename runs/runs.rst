@@ -66,6 +66,9 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 48   l1i_top final  eco/ on 46    GDS, whole run     +1.2       0           +0.3      0         0 (0)  6,731 um2
 49   l1i_partition  be906c8       GDS, whole run     +20.1      0           +8.7      0         0 (0)  3,253 um2
 49   l1i_top        7204c4e       GDS, whole run     +2.2       0           +0.8      0         0 (0)  6,676 um2
+50   l1i_partition  be906c8       GDS, whole run     +20.1      0           +8.7      0         0 (0)  3,253 um2
+50   l1i_partition  final, eco/   GDS, whole run     +6.8       0           +2.0      0         0 (0)  3,385 um2
+50   l1i_top        7204c4e       global route       -20.0      .           -46.0     0         .      .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -146,8 +149,14 @@ partition's LEF with obstructions per layer, and is the judged final top.
 Runs 48 and 49 take the final revision's partition and top (runs 28 and
 47c) and the base's (runs 21 and 46) with short lists of threshold swaps,
 chosen on flat timing, and need no routing; each level has a whole run with
-``--record`` and a ``--release`` run, and these are the judged databases of
-both revisions. Flat timing passes on both.
+``--record``, and these are the judged databases of both revisions. The
+``--release`` runs passed on three levels; the final top's was stopped after
+28 passed checks, when its machine was shut down and the build folder with
+every database of runs 48 and 49 was lost. Flat timing passes on both.
+Run 50 rebuilds them by make from a clean checkout: both partitions came out
+equal to runs 49 and 48 and pass sign-off with their recorded figures, and
+the base top's row gives the stage that make had reached when the table was
+last written.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 four levels of runs 48 and 49.
 The sign-off's ``record`` check compares later runs with them.

@@ -14,48 +14,62 @@ prefetcher, as an ECO in the same outline and pins.
 
 ## Release 1.0
 
-Release 1.0 is not yet declared: the two tops' `--release` runs below had
-not ended when this was written. The figures come from runs 48 and 49 (flow of commits 6f11546 and 77551c9, RTL
-frozen as of commit be906c8 with the changes of specification section 13.1,
-final RTL drop in `eco/`). Every level of both revisions gives SIGNOFF PASS
-in a whole sign-off run with `--record`, and the partitions in `--release`
-runs too:
+Release 1.0 is not declared. Every level of both revisions gives SIGNOFF
+PASS in a whole sign-off run with `--record` (runs 48 and 49), and three of
+the four levels in `--release` runs. The final top's `--release` run had
+passed 28 checks, with none failed, when it was stopped together with the
+machine that held the build folder. The routed databases of runs 48 and 49
+were lost with that folder, since layouts are built and never committed, so
+the release waits for a `--release` run of the final top on a database that
+make rebuilds. Run 50 rebuilt both partitions from a clean checkout with
+make (flow of commit f0a61cc), cell for cell equal to runs 49 and 48: the
+same slew swaps, every name of the threshold-swap lists found, the same
+clock insertion delays, and sign-off figures equal to the record. The base
+top's rebuild by make was still running when this was written.
 
-| Level | Database | Whole run with `--record` | `--release` run |
-|---|---|---|---|
-| `l1i_partition` (base) | run 49: run 21 with 24 threshold swaps | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
-| `l1i_top` (base) | run 49: run 46 with 4 threshold swaps, on run 49's partition | SIGNOFF PASS, 29 checks | running |
-| `l1i_partition` (final) | run 48: run 28 with 7 threshold swaps | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `l1i_top` (final) | run 48: run 47c with 4 threshold swaps, on run 48's partition | SIGNOFF PASS, 30 checks | running |
+The table below gives the verdicts. The figures of the first three columns
+come from runs 48 and 49 (flow of commits 6f11546 and 77551c9, RTL frozen
+as of commit be906c8 with the changes of specification section 13.1, final
+RTL drop in `eco/`).
 
-The project's own checks on these layouts: flat timing across the hierarchy
-passes in both modes at both corners on both revisions (base: setup +1.8 ps,
-hold +1.7 ps; final: setup +1.2 ps, hold +1.5 ps); the targets check passes on the base and on the final
-top, and misses one item on the final partition (below); the scan shift
-passes through every chain of both tops (36 of 36) and both partitions (4 of
-4); the
-four-state reset check passes. The hand-off views of both revisions (GDS,
-LEF, Liberty at three corners written one corner a session, netlist, SPEF
-by corner, SDC by mode) are gathered by `make handoff-views` and `make
-final-handoff-views` from these runs; doc/integration.rst is the
+| Level | Database | Whole run with `--record` | `--release` run | Rebuilt by make (run 50) |
+|---|---|---|---|---|
+| `l1i_partition` (base) | run 49: run 21 with 24 threshold swaps | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | equal to run 49; SIGNOFF PASS, 29 checks, `record` within 2% |
+| `l1i_top` (base) | run 49: run 46 with 4 threshold swaps, on run 49's partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | global route with no overflow (setup -20.0 ps, hold -46.0 ps before the routed rounds); detailed route running |
+| `l1i_partition` (final) | run 48: run 28 with 7 threshold swaps | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | equal to run 48; SIGNOFF PASS, 30 checks, `record` within 2% |
+| `l1i_top` (final) | run 48: run 47c with 4 threshold swaps, on run 48's partition | SIGNOFF PASS, 30 checks | stopped after 28 passed checks, none failed | not started (needs the base top) |
+
+The project's own checks on the layouts of runs 48 and 49: flat timing
+across the hierarchy passes in both modes at both corners on both revisions
+(base: setup +1.8 ps, hold +1.7 ps; final: setup +1.2 ps, hold +1.5 ps);
+the targets check passes on the base and on the final top, and misses one
+item on the final partition (below); the scan shift passes through every
+chain of both tops (36 of 36) and both partitions (4 of 4); the four-state
+reset check passes. The hand-off views of both revisions (GDS, LEF, Liberty
+at three corners written one corner a session, netlist, SPEF by corner, SDC
+by mode) were gathered by `make handoff-views` and `make
+final-handoff-views` from runs 48 and 49; make rebuilds the partitions'
+views (run 50), and the tops' with them. doc/integration.rst is the
 integration note.
 
-Open at release 1.0, each with its reason:
+Open items, each with its reason:
 
 * The final partition's utilisation reads 55.9% in the targets check,
   against the band of 45 to 55% that the check applies to both revisions
   (about 50% in the requirements; specification section 7.1 estimates about
   54% after the drop, whose logic adds 4.0% of cell area). It stands in
   the run record as a miss; the band is not widened.
-* `make signoff` has not been run whole from a clean checkout. It rebuilds
-  both revisions from synthesis to GDS, with four routed ECO rounds and the
-  flat round at the base top and the netlist ECO at the final top: about
-  16 hours of flow on this machine (stage times of runs 21, 28 and 46), more
-  than a working session, and every run ends with the session. The judged
+* `make signoff` has not been run whole from a clean checkout. Run 50 ran
+  its partition steps from one, and both partitions came out equal to the
+  judged ones of runs 49 and 48 and pass sign-off with their recorded
+  figures. The rest rebuilds the base top, with four routed ECO rounds and
+  the flat round, and then the final top as a netlist ECO on it: several
+  hours more than a working session on this machine (stage times of runs
+  37 to 47 and 50), and every run ends with the session. The judged top
   databases came from rounds run stage by stage on sign-off's extraction;
-  make's rounds choose on the flow's own extraction, so a clean rebuild is
-  not expected to reproduce them cell for cell, and the threshold-swap
-  lists hold names of those databases only.
+  make's rounds choose on the flow's own extraction, so a clean rebuild of
+  the tops is not expected to reproduce runs 46 and 47c cell for cell, and
+  the tops' threshold-swap lists hold names of those databases only.
 * The nine mutants of the top that survived run 06, and the partition's,
   were not examined again.
 * The top's own logic is 81% over its planned cell count (run 13).
@@ -143,19 +157,21 @@ runs, which passes at both levels, with coverage and both mutant bars in
 CI; the four-state reset check; the scan shift through every chain, with a
 check that `scan_en` and `test_mode` hold steady across capture, seen to
 fail on a bad case; the constraints of both modes and both levels; both
-levels of both revisions, signed off in whole runs with `--record` and in
-`--release` runs (runs 48 and 49); flat timing, targets and scan shift on
+levels of both revisions, signed off in whole runs with `--record` (runs 48
+and 49) and, but for the final top, in `--release` runs; both partitions
+rebuilt by make from a clean checkout equal to the judged ones (run 50);
+flat timing, targets and scan shift on
 those layouts, but for the one target below; the final drop's
 specification, review, models, RTL and bench patches; the final top as an
 ECO on the base top with pins identical shape for shape; the LEF and
 Liberty views of every level, written one corner a session; the hand-off
 sets of both revisions (`make handoff-views`, `make final-handoff-views`).
 
-Open: the items listed under Release 1.0 above. Also: the routed ECO still
+Open: release 1.0, which waits for the final top's `--release` run, and
+the items listed under Release 1.0 above. Also: the routed ECO still
 chooses each change on the timing before the round, and its routing of
-neighbours' nets lengthens some of them; the threshold-swap lists and
-`flow/l1i_top/final_twins.txt` hold names of the databases they were chosen
-on; the `clk_ctl` mean sits 1.2 ps inside its limit at FF on the base and
+neighbours' nets lengthens some of them; the tops' threshold-swap lists
+hold names of the databases they were chosen on; the `clk_ctl` mean sits 1.2 ps inside its limit at FF on the base and
 0.8 ps on the final top; the final top's control mutants sit at the 70%
 bar; the top-level routed ECO stage printed "after: setup -1547.3 ps" in one
 round of run 47 while its own report read -4.7 ps, not traced.
