@@ -2276,6 +2276,85 @@ module l1i_tb;
           for (int k = 0; k < 4; k++) sched[c * PORTS + (k + 1) % PORTS].push_fetch(set_line(set, k), ~k[0], 0);
       wait_idle(2000, "victim uploads refetch");
     end
+    test_victim_entry_reuse(pointer, 12);
+  endtask
+
+  // Victim entry 0 keeps its line while a later eviction fills entry 1.
+  // Holder 0 caches four lines of one filter set and holder 1 four of
+  // another, line k in way k, and both cache two lines of a third set. The
+  // uploads of those two lines queue invalidations at both holders just
+  // before two takers miss a fifth line of each set, so both victims wait in
+  // the buffer behind them. Each victim's line is then uploaded, first the
+  // victim of entry 0, and each upload must stay open until its own victim
+  // has left, so STATUS never shows more victims than open uploads.
+  localparam logic [32:0] REUSE_BASE = 33'h0_0150_0040;
+
+  task automatic test_victim_entry_reuse(int pointer, int rounds);
+    note("uploads of two victims while the victim buffer holds both");
+    for (int round = 0; round < rounds; round++) begin
+      logic [32:0] lines   [3];
+      logic [32:0] victims [2];
+      int          holder  [2];
+      int          taker   [2];
+      int          earlier [2];
+      longint      sent    [2];
+      int          first;
+      int          job;
+      int          samples;
+      logic [31:0] status;
+      longint      start;
+      for (int s = 0; s < 3; s++) lines[s] = REUSE_BASE + 33'(3 * round + s);
+      holder[0] = round % CLUSTERS;
+      holder[1] = (round + 3) % CLUSTERS;
+      taker[0] = (round + 5) % CLUSTERS;
+      taker[1] = (round + 6) % CLUSTERS;
+
+      // one line at a time, so that line k takes way k of its filter set
+      for (int k = 0; k < 4; k++) begin
+        for (int s = 0; s < 2; s++) sched[holder[s] * PORTS + s].push_fetch(lines[s] + 33'(512 * k), k[0], 0);
+        if (k < 2)
+          for (int s = 0; s < 2; s++) sched[holder[s] * PORTS + 2 + k].push_fetch(lines[2] + 33'(512 * k), 1'b0, 0);
+        wait_idle(2000, "victim entry warm-up");
+      end
+      tick(20);
+
+      // uploads of the shared lines, then both misses close behind them
+      start = cycle;
+      for (int s = 0; s < 2; s++) begin
+        earlier[s] = misses_of(taker[s], lines[s] + 33'(2048));
+        sched[taker[s] * PORTS].push_fetch(lines[s] + 33'(2048), 1'b0, 0);
+      end
+      for (int k = 0; k < 2; k++) add_job(lines[2] + 33'(512 * k), 1, lines[2] + 33'(512 * k), 0, 1'b0, start + 3 + round % 4);
+      sent = '{-1, -1};
+      while ((sent[0] < 0 || sent[1] < 0) && cycle < start + 400) begin
+        tick(1);
+        for (int s = 0; s < 2; s++)
+          if (sent[s] < 0 && misses_of(taker[s], lines[s] + 33'(2048)) != earlier[s]) sent[s] = cycle;
+      end
+      if (sent[0] < 0 || sent[1] < 0) fail($sformatf("victim entry: a taker sent no miss (round %0d)", round));
+
+      // the miss that reached L2 first evicted the way of the pointer into entry 0
+      first = (sent[1] < sent[0]) ? 1 : 0;
+      victims[0] = lines[first] + 33'(512 * pointer);
+      victims[1] = lines[1 - first] + 33'(512 * ((pointer + 1) % 4));
+      pointer = (pointer + 2) % 4;
+      job = jobs.size();
+      for (int v = 0; v < 2; v++) add_job(victims[v], 1, victims[v], 0, 1'b0, 0);
+      while (jobs[job + 1].first_time < 0 && cycle < start + 1000) tick(1);
+      tick(4);
+
+      // STATUS as fast as the control port allows
+      samples = 0;
+      do begin
+        axi_read(12'h080, status);
+        samples++;
+        assert (status[12:8] >= {2'b00, status[18:16]})
+          else fail($sformatf("victim entry: STATUS %h shows %0d victims with %0d uploads open, so the upload of %h closed before its victim left",
+                              status, status[18:16], status[12:8], victims[0]));
+      end while ((status[12:8] != 5'd0 || status[18:16] != 3'd0) && cycle < start + 3000);
+      note($sformatf("victim entry round %0d: misses at L2 in cycles %0d and %0d, %0d STATUS reads", round, sent[0], sent[1], samples));
+      wait_idle(2000, "victim entry");
+    end
   endtask
 
   // ==========================================================================
