@@ -482,8 +482,11 @@ high. It names the program's first line (``up_launch_addr``) and line count
 the range [addr, addr+count-1] overlaps no open upload whose ``up_first``
 transfer came before the launch's transfer, and only while the core domain is
 out of reset and its sweeps are done. A launch that overlaps no open upload is
-accepted within eight cycles, unless an upload opens in the meantime, which
-restarts the check.
+accepted 25 cycles after ``up_launch_valid`` is first high: three cycles form
+its range, the sixteen entries are compared one a cycle through a four-stage
+compare, and two more cycles stop the upload stream and release the launch.
+An upload that opens during the wait delays the release by up to three
+cycles, and one that overlaps the range holds the launch until it closes.
 
 A fetch transferred after a launch transfer, to a line in the launch's range,
 returns the code of that line as uploaded before the launch, or newer.

@@ -202,6 +202,11 @@ module l1i_tb;
   localparam int AXI_READ        = 3;
   localparam int AXI_READ_DATA   = 4;
 
+  // Three launch pipeline stages, a table scan that ends at step 19 and one
+  // armed cycle: a launch that meets no upload is taken 25 cycles after the
+  // first cycle in which it is shown.
+  localparam int LAUNCH_ACCEPT_CYCLES = 25;
+
   string          test_name = "workload";
   int unsigned    seed = 1;
   longint         cycle = 0;
@@ -300,6 +305,27 @@ module l1i_tb;
   longint         launches = 0;
   bit             up_ready_prev = 1'b0;
 
+  // uploads that may still be open
+  typedef struct {
+    logic [32:0] first;
+    int unsigned count;
+  } span_t;
+
+  span_t          opened[$];
+  longint         up_open_last = -1;
+  longint         up_ready_last = -1;
+
+  // launch wait and its outcomes
+  longint         launch_since = -1;
+  bit             launch_overlaps = 1'b0;
+  bit             launch_opened = 1'b0;
+  bit             launch_reset = 1'b0;
+  int             free_launches = 0;
+  int             free_launch_max = 0;
+  int             overlapping_launches = 0;
+  int             opened_launches = 0;
+  int             reset_launches = 0;
+
   // AXI master model
   typedef struct {
     bit          write;
@@ -376,6 +402,11 @@ module l1i_tb;
 
   function automatic bit core_disturbed(longint t);
     return t >= core_fall && (core_rise < core_fall || t <= core_rise + RESET_SETTLE);
+  endfunction
+
+  // core reset or sweep, with margin
+  function automatic bit core_unready(longint t);
+    return t >= core_fall && (core_rise < core_fall || t <= core_rise + SWEEP_CYCLES + RESET_SETTLE);
   endfunction
 
   function automatic bit ctl_low_since(longint t, int settle);
@@ -511,6 +542,7 @@ module l1i_tb;
       if (l2_late_after_reset != 0)
         foreach (l2_pending[i])
           if (l2_pending[i].due < t + longint'(l2_late_after_reset)) l2_pending[i].due = t + longint'(l2_late_after_reset);
+      opened.delete();
       restart_uploads();
     end
     if (core_rose) begin
@@ -715,6 +747,27 @@ module l1i_tb;
       end
       up_showing = 1'b0;
     end
+    if (up_ready) up_ready_last = t;
+    if (up_valid && up_ready && up_first) begin
+      span_t span;
+      span.first = up_addr;
+      span.count = int'(up_count);
+      opened.push_back(span);
+      up_open_last = t;
+    end
+
+    // launch wait, overlap judged when first shown
+    if (up_launch_valid && launch_job >= 0) begin
+      if (launch_since < 0) begin
+        launch_since = t;
+        launch_overlaps = overlaps_opened(up_launch_addr, int'(up_launch_count));
+        launch_opened = 1'b0;
+        launch_reset = 1'b0;
+      end
+      if (up_valid && up_ready && up_first) launch_opened = 1'b1;
+      if (core_unready(t)) launch_reset = 1'b1;
+    end
+
     if (up_launch_valid && up_launch_ready && launch_job >= 0) begin
       logic [32:0] first;
       int unsigned count;
@@ -736,7 +789,23 @@ module l1i_tb;
             if (!last_miss.exists({3'(k), line}) || last_miss[{3'(k), line}] < residency.last_upload[line])
               gone_since[{3'(k), line}] = t;
       end
-      if (trace) note($sformatf("launch %h count %0d", first, count));
+      begin
+        longint waited;
+        waited = t - launch_since;
+        if (launch_reset) reset_launches++;
+        else if (launch_overlaps) overlapping_launches++;
+        else if (launch_opened) opened_launches++;
+        else begin
+          free_launches++;
+          if (waited > longint'(free_launch_max)) free_launch_max = int'(waited);
+          assert (waited <= longint'(LAUNCH_ACCEPT_CYCLES))
+            else fail($sformatf("launch of %h (%0d lines) met no open upload and was taken %0d cycles after it was shown, more than %0d",
+                                first, count, waited, LAUNCH_ACCEPT_CYCLES));
+        end
+        if (trace) note($sformatf("launch %h count %0d taken after %0d cycles, overlap %0d, upload opened %0d, reset %0d",
+                                  first, count, waited, launch_overlaps, launch_opened, launch_reset));
+      end
+      launch_since = -1;
       jobs[launch_job].launched = 1'b1;
       jobs[launch_job].launch_time = t;
       launches++;
@@ -853,6 +922,14 @@ module l1i_tb;
       if (jobs[k].has_launch && !jobs[k].launched) jobs[k].sent = 0;
     launch_showing = 1'b0;
     launch_job = -1;
+    launch_since = -1;
+  endfunction
+
+  function automatic bit overlaps_opened(logic [32:0] first, int unsigned count);
+    foreach (opened[k])
+      if (longint'(opened[k].first) < longint'(first) + longint'(count) &&
+          longint'(first) < longint'(opened[k].first) + longint'(opened[k].count)) return 1;
+    return 0;
   endfunction
 
   // ==========================================================================
@@ -1428,6 +1505,67 @@ module l1i_tb;
     end
   endtask
 
+  // Launches of programs that no open upload overlaps: with the table
+  // empty, one of them over a 4K line boundary and one of 4095 lines, then
+  // beside upload B, held open after its first line, ending just below it
+  // and starting just above it, and last during a crowd of single-line
+  // uploads. Each is taken within LAUNCH_ACCEPT_CYCLES unless an upload
+  // opens while it waits. A launch over B waits until B has closed.
+  localparam logic [32:0] FREE_BASE = 33'h0_0142_0000;
+
+  task automatic test_free_launches();
+    logic [32:0] held;
+    logic [32:0] crowd;
+    int          held_job;
+    int          over_job;
+    int          counted;
+    longint      start;
+
+    note("launches that overlap no open upload");
+    held = FREE_BASE + 33'h2000;
+    crowd = FREE_BASE + 33'h3000;
+    counted = free_launches;
+
+    // table empty
+    add_job(FREE_BASE + 33'd5, 0, FREE_BASE + 33'd5, 1, 1'b0, 0);
+    add_job(FREE_BASE + 33'hFF0, 0, FREE_BASE + 33'hFF0, 32, 1'b0, 0);
+    add_job(FREE_BASE + 33'h1000, 0, FREE_BASE + 33'h1000, 4095, 1'b0, 0);
+    wait_idle(1000, "free launches, table empty");
+
+    // beside a held upload
+    add_job(held, 8, held, 0, 1'b0, 0);
+    held_job = jobs.size() - 1;
+    jobs[held_job].pause_at = 1;
+    jobs[held_job].pause_until = cycle + 100000;
+    start = cycle;
+    while (jobs[held_job].sent < 1 && cycle < start + 200) tick(1);
+    tick(20);
+    add_job(held - 33'd16, 0, held - 33'd16, 16, 1'b0, 0);
+    add_job(held + 33'd8, 0, held + 33'd8, 16, 1'b0, 0);
+    add_job(held + 33'd7, 0, held + 33'd7, 1, 1'b0, 0);
+    over_job = jobs.size() - 1;
+    start = cycle;
+    while (!jobs[over_job - 1].launched && cycle < start + 400) tick(1);
+    tick(200);
+    assert (jobs[over_job - 2].launched && jobs[over_job - 1].launched && !jobs[over_job].launched)
+      else fail($sformatf("free launches: launches beside the held upload taken %0d %0d, the one over it %0d",
+                          jobs[over_job - 2].launched, jobs[over_job - 1].launched, jobs[over_job].launched));
+    jobs[held_job].pause_until = cycle;
+    wait_idle(2000, "free launches, held upload");
+
+    // during a crowd
+    for (int k = 0; k < 16; k++)
+      sched[(k % CLUSTERS) * PORTS + (k / CLUSTERS) % PORTS].push_fetch(crowd + 33'(k), 1'b0, 0);
+    wait_idle(2000, "free launches, crowd warm-up");
+    for (int k = 0; k < 16; k++) add_job(crowd + 33'(k), 1, crowd + 33'(k), 0, 1'b0, 0);
+    for (int k = 0; k < 6; k++) add_job(FREE_BASE + 33'h4000 + 33'(64 * k), 0, FREE_BASE + 33'h4000 + 33'(64 * k), 8, 1'b0, 0);
+    wait_idle(2000, "free launches, crowd");
+
+    assert (free_launches - counted >= 5)
+      else fail($sformatf("free launches: %0d of the launches were judged free, expected at least 5", free_launches - counted));
+    note($sformatf("free launches: %0d judged free, taken within %0d cycles", free_launches - counted, free_launch_max));
+  endtask
+
   // misses in one partition set of every cluster that all hit in the filter,
   // so fills move the partitions' invalidation timing without evicting
   function automatic void background_misses(logic [32:0] base, int count);
@@ -1917,6 +2055,7 @@ module l1i_tb;
     test_round_robin(33'h0_00F8_0000);
     test_fill_burst(2);
     test_held_upload(33'h0_00F9_0000, 33'h0_00FA_0000);
+    test_free_launches();
     test_upload_ladder(33'h0_00FB_0000, 33'h0_00FC_0000, 16);
     test_upload_crowd(33'h0_0140_0000, 33'h0_0141_0000, 8);
     check_status_idle("review end");
@@ -2277,6 +2416,7 @@ module l1i_tb;
       wait_idle(2000, "victim uploads refetch");
     end
     test_victim_entry_reuse(pointer, 12);
+    test_full_table(8);
   endtask
 
   // Victim entry 0 keeps its line while a later eviction fills entry 1.
@@ -2355,6 +2495,108 @@ module l1i_tb;
       note($sformatf("victim entry round %0d: misses at L2 in cycles %0d and %0d, %0d STATUS reads", round, sent[0], sent[1], samples));
       wait_idle(2000, "victim entry");
     end
+  endtask
+
+  // A crowd of single-line uploads, each line cached in one cluster and the
+  // clusters taken in turn, keeps the filter busy while L2 holds four misses
+  // of every cluster. Their fills are then released cluster by cluster, four
+  // back to back, and a partition takes no invalidation while fills own its
+  // tag cycles, so uploads stay open longer than the filter takes to open
+  // new ones. The release moves six cycles later each round. The table
+  // opens the lowest free entry, so entry 15 in OPEN_UPLOADS shows that 16
+  // uploads were open when it was taken. While OPEN_UPLOADS shows all 16
+  // entries and nothing has opened since, up_ready must have stayed low.
+  localparam logic [32:0] FULL_BASE  = 33'h0_0170_0000;
+  localparam int          FULL_CROWD = 40;
+
+  task automatic test_full_table(int rounds);
+    int most;
+    int filled;
+
+    note("sixteen open uploads");
+    l2_latency_min = 10;
+    l2_latency_max = 14;
+    most = 0;
+    filled = 0;
+    for (int round = 0; round < rounds; round++) begin
+      logic [32:0] lines;
+      logic [32:0] held [CLUSTERS][PORTS];
+      longint      requests;
+      longint      start;
+      int          last_job;
+      int          open_most;
+      bit          top_entry;
+
+      lines = FULL_BASE + 33'(4096 * round);
+      for (int k = 0; k < FULL_CROWD; k++)
+        sched[(k % CLUSTERS) * PORTS + (k / CLUSTERS) % PORTS].push_fetch(lines + 33'(k), 1'b0, 0);
+      wait_idle(3000, "full table warm-up");
+
+      // Four misses a cluster wait at L2, in partition sets that hold no crowd
+      // line, so that their fills evict none.
+      requests = l2_requests;
+      l2_hold = 1'b1;
+      for (int c = 0; c < CLUSTERS; c++)
+        for (int p = 0; p < PORTS; p++) begin
+          int j;
+          j = PORTS * c + p;
+          held[c][p] = lines + 33'(FULL_CROWD + j % (64 - FULL_CROWD)) + 33'(64 * (j / (64 - FULL_CROWD)));
+          sched[c * PORTS + p].push_fetch(held[c][p], 1'b0, 0);
+        end
+      start = cycle;
+      while (l2_requests < requests + PORTS_ALL && cycle < start + 2000) tick(1);
+      if (l2_requests < requests + PORTS_ALL)
+        fail($sformatf("full table: %0d of %0d misses reached L2", l2_requests - requests, PORTS_ALL));
+      tick(10);
+
+      // crowd, and the fills six cycles later each round
+      for (int k = 0; k < FULL_CROWD; k++) add_job(lines + 33'(k), 1, lines + 33'(k), 0, 1'b0, 0);
+      last_job = jobs.size() - 1;
+      open_most = 0;
+      top_entry = 1'b0;
+      fork
+        begin
+          tick(6 * round);
+          foreach (l2_pending[i])
+            if (l2_pending[i].tag[2:0] < 3'd4 && l2_pending[i].line == held[l2_pending[i].tag[5:3]][l2_pending[i].tag[1:0]])
+              l2_pending[i].due = cycle - 1000 + 8 * longint'(l2_pending[i].tag[5:3]) + longint'(l2_pending[i].tag[1:0]);
+          l2_hold = 1'b0;
+        end
+        // OPEN_UPLOADS as fast as the control port allows
+        begin
+          logic [31:0] open_bits;
+          longint      ready_before;
+          longint      open_before;
+          start = cycle;
+          while ((jobs[last_job].first_time < 0 || cycle < jobs[last_job].first_time + 40) && cycle < start + 2000) begin
+            ready_before = up_ready_last;
+            open_before = up_open_last;
+            axi_read(12'h084, open_bits);
+            if ($countones(open_bits) > open_most) open_most = $countones(open_bits);
+            if (open_bits[15]) top_entry = 1'b1;
+            if (open_bits[15:0] == 16'hFFFF && up_open_last == open_before)
+              assert (ready_before <= open_before)
+                else fail($sformatf("full table: OPEN_UPLOADS %h with no upload opened since cycle %0d, but up_ready high in cycle %0d",
+                                    open_bits, open_before, ready_before));
+          end
+        end
+      join
+      wait_idle(3000, "full table");
+      check_open_uploads("full table drained", 0, 16'h0000);
+      note($sformatf("full table round %0d: fills released %0d cycles after the crowd, at most %0d entries open, entry 15 %0s",
+                     round, 6 * round, open_most, top_entry ? "taken" : "never taken"));
+      if (open_most > most) most = open_most;
+      if (top_entry) filled++;
+
+      // refetch of the uploaded lines
+      for (int k = 0; k < FULL_CROWD; k++) gone_since[{3'(k % CLUSTERS), lines + 33'(k)}] = cycle;
+      for (int k = 0; k < FULL_CROWD; k++)
+        sched[(k % CLUSTERS) * PORTS + (k / CLUSTERS + 1) % PORTS].push_fetch(lines + 33'(k), 1'b1, 0);
+      wait_idle(3000, "full table refetch");
+    end
+    if (filled == 0)
+      fail($sformatf("full table: entry 15 never taken in %0d rounds (at most %0d entries open), so the table never held 16 uploads",
+                     rounds, most));
   endtask
 
   // ==========================================================================
@@ -2881,6 +3123,8 @@ module l1i_tb;
     note($sformatf("%0d L2 requests, %0d fills, %0d stale responses, %0d upload lines, %0d launches, %0d core resets",
                    l2_requests, l2_fills, l2_dropped, up_lines, launches, core_resets));
     note($sformatf("%0d fetches taken during a filter sweep, %0d fetches of lines known to be gone", sweep_fetches, must_misses));
+    note($sformatf("%0d launches met no open upload and were taken within %0d cycles; %0d overlapped one, %0d saw an upload open, %0d met a core reset",
+                   free_launches, free_launch_max, overlapping_launches, opened_launches, reset_launches));
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("%0d errors", errors);
