@@ -67,7 +67,7 @@ TOP_TWINS = flow/l1i_top/base_twins.txt
 $(eval $(call content_stamp,$(TOP_STAMPS)/detail_route.sha,\
   $(TOP_STAMPS)/route.sha $(TOP_HOOKS)/pre_drt.tcl flow/scripts/slew_eco.tcl $(TOP_HOOKS)/hold_eco.tcl \
   $(TOP_HOOKS)/twin_eco.tcl $(TOP_HOOKS)/trunk_trim.tcl $(TOP_HOOKS)/port_registers.tcl \
-  $(TOP_HOOKS)/repeaters.tcl $(TOP_HOOKS)/flat_eco.tcl scripts/flat_timing.tcl $(TOP_TWINS),))
+  $(TOP_HOOKS)/repeaters.tcl $(TOP_HOOKS)/flat_eco.tcl scripts/flat_timing.tcl,))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sha
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" \
@@ -117,41 +117,72 @@ endef
 # and long nets that the round before left (run 40 had four).
 TOP_ECO_ROUNDS = 4
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb
+# The routed stage takes longer than a working session. Each of its steps
+# leaves a mark and a copy of the database (route_marks.sh), and a stage that
+# was stopped goes on after its last marked step if its inputs are unchanged.
+# The threshold list is a step of its own, named by the list's hash, so that
+# a new list starts again from the flat round's database alone.
+# 5_route.done is written when the stage ends, so that a database left by a
+# stopped stage is never taken as routed.
+TOP_ROUTE_DONE  = $(TOP_RESULTS)/5_route.done
+TOP_TWINS_STEP  = $(if $(TOP_TWINS),twins-$(shell sha256sum < $(TOP_TWINS) | cut -c1-12))
+TOP_ROUTE_STEPS = detail $(addprefix round,$(shell seq 1 $(TOP_ECO_ROUNDS))) \
+    $(if $(filter-out 0,$(TOP_FLAT_ROUND)),flat) $(TOP_TWINS_STEP)
+TOP_ROUTE_MARKS = bash flow/scripts/route_marks.sh $(TOP_RESULTS)/5_route.marks \
+    $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_route.odb
+
+$(TOP_ROUTE_DONE): $(TOP_STAMPS)/detail_route.sha $(TOP_RESULTS)/5_1_grt.odb $(TOP_TWINS)
+	rm -f $@
+	previous=; \
+	for step in $(TOP_ROUTE_STEPS); do \
+	  if $(TOP_ROUTE_MARKS) held $$step; then previous=$$step; continue; fi; \
+	  [ -z "$$previous" ] || $(TOP_ROUTE_MARKS) restore $$previous || exit 1; \
+	  case $$step in \
+	    round*) $(MAKE) --no-print-directory top-eco-round TOP_ECO_ROUND=$${step#round} ;; \
+	    twins*) $(MAKE) --no-print-directory top-twin-list TOP_TWIN_LIST=$(TOP_TWINS) ;; \
+	    *)      $(MAKE) --no-print-directory top-route-$$step ;; \
+	  esac || exit 1; \
+	  $(TOP_ROUTE_MARKS) mark $$step || exit 1; \
+	  previous=$$step; \
+	done; \
+	$(TOP_ROUTE_MARKS) restore $$previous
+	touch $@
+
+# Detailed route and the slew swap
+.PHONY: top-route-detail top-route-flat
+top-route-detail:
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_slew_eco
 	SLEW_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/slew_eco.tcl RUN_LOG_NAME_STEM=5_5_slew_swap
-	$(MAKE) --no-print-directory top-eco-rounds
-	[ $(TOP_FLAT_ROUND) = 0 ] || $(MAKE) --no-print-directory top-flat-eco
-	[ -z "$(TOP_TWINS)" ] || $(MAKE) --no-print-directory top-twin-list TOP_TWIN_LIST=$(TOP_TWINS)
+top-route-flat: top-flat-eco
 
 # TOP_ECO_ROUNDS rounds of the routed ECO on the routed database as it
 # stands, each with its trunk trim and SLVT twins
-.PHONY: top-eco-rounds
+.PHONY: top-eco-rounds top-eco-round
 top-eco-rounds:
 	for round in $$(seq 1 $(TOP_ECO_ROUNDS)); do \
-	  HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_$$round || exit 1; \
-	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_6_route_eco_$$round || exit 1; \
-	  for try in 1 2 3; do \
-	    HOLD_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	      RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_7_route_eco_apply_$${round}_$$try && break; \
-	    [ $$try -lt 3 ] && [ -f $(TOP_RESULTS)/5_6_no_access.txt ] || exit 1; \
-	  done; \
-	  for corner in slow fast; do \
-	    TRUNK_TRIM_CORNER=$$corner $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=$$corner run \
-	      RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_$${corner}_$$round || exit 1; \
-	  done; \
-	  TRUNK_TRIM_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_swap_$$round || exit 1; \
-	  $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl \
-	    RUN_LOG_NAME_STEM=5_8_twin_eco_$$round || exit 1; \
-	  TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
-	    RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$$round || exit 1; \
+	  $(MAKE) --no-print-directory top-eco-round TOP_ECO_ROUND=$$round || exit 1; \
 	done
+
+# Round TOP_ECO_ROUND alone
+top-eco-round:
+	HOLD_ECO_MISSES=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=fast run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl RUN_LOG_NAME_STEM=5_6_hold_misses_$(TOP_ECO_ROUND)
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=slow run RUN_SCRIPT=$(TOP_HOOKS)/hold_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_6_route_eco_$(TOP_ECO_ROUND)
+	$(call top_eco_apply,$(TOP_ECO_ROUND))
+	for corner in slow fast; do \
+	  TRUNK_TRIM_CORNER=$$corner $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" CORNERS=$$corner run \
+	    RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_$${corner}_$(TOP_ECO_ROUND) || exit 1; \
+	done
+	TRUNK_TRIM_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/trunk_trim.tcl RUN_LOG_NAME_STEM=5_8_trunk_swap_$(TOP_ECO_ROUND)
+	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_8_twin_eco_$(TOP_ECO_ROUND)
+	TWIN_ECO_APPLY=1 $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" run \
+	  RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_9_twin_swap_$(TOP_ECO_ROUND)
 
 # The apply session of the routed ECO, with the list as written and up to
 # three tries where the router finds a pin without access point
@@ -226,7 +257,7 @@ top-flat-eco:
 	TWIN_ECO_APPLY=1 TWIN_ECO_LIST=$(TOP_RESULTS)/5_10_flat_eco.txt $(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	    run RUN_SCRIPT=$(TOP_HOOKS)/twin_eco.tcl RUN_LOG_NAME_STEM=5_10_flat_swap
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_ROUTE_DONE)
 	$(TOP_FLOW) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
@@ -238,7 +269,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_PLACED)
 top-cts:       $(TOP_RESULTS)/4_cts.odb
 top-grt:       $(TOP_RESULTS)/5_1_grt.odb
-top-route:     $(TOP_RESULTS)/5_route.odb
+top-route:     $(TOP_ROUTE_DONE)
 top-final:     $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
