@@ -1141,8 +1141,10 @@ stopped after 28 passed checks, none failed, when the machine that held the
 build folder was shut down, and the databases of runs 48 and 49 were lost
 with it. Run 50 rebuilt both partitions by make from a clean checkout, equal
 to runs 49 and 48 (same swaps, same insertion delays, sign-off figures equal
-to the record), and the tops are rebuilt after them. The items below are the state of the views
-handed over and what stays open.
+to the record). Its machine was replaced in turn, and run 51 rebuilt both
+partitions again with the same figures; both pass their ``--release``
+runs there. The tops are rebuilt after them. The items below
+are the state of the views handed over and what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -1154,9 +1156,10 @@ handed over and what stays open.
    * - Verdicts
      - SIGNOFF PASS at every level of both revisions in whole runs with
        ``--record`` (``runs/signoff.csv``); the ``--release`` runs of both
-       partitions and the base top pass. The final top's was stopped after
-       28 passed checks and waits for the tops' rebuild by make (run 50).
-     - 48, 49, 50
+       partitions and the base top pass, and the rebuilt partitions' too
+       (run 51). The final top's was stopped after 28 passed checks and
+       waits for the tops' rebuild by make.
+     - 48, 49, 50, 51
    * - Top IR drop
      - Closed by the grid of section 7.2: 0.75% and 0.76% on runs 36 to
        46. The figures hold only if the chip grid lands a via stack on
@@ -1199,10 +1202,19 @@ handed over and what stays open.
        logic, 81% over, before the class table copies were added
      - 13
    * - Top mutants
-     - Nine mutants of the top survived the bench in run 06. Several have
-       since been argued equivalent or unreachable, without a formal proof.
-       Sign-off's mutant bars pass at both levels of both revisions.
-     - 06, 48, 49
+     - Six mutants of the base top and seven of the final top
+       survive the bench of run 51. Six are argued equivalent or
+       unreachable from the RTL, without a formal proof; the final
+       arbiter's one has not been analysed. Sign-off's mutant bars pass at
+       both levels of both revisions.
+     - 06, 48, 49, 51
+   * - Launch acceptance
+     - A launch that meets no open upload is accepted 25 cycles after
+       ``up_launch_valid`` rises (Dentil-L1I interface specification,
+       section 4.9), as the bench measures on every launch. Earlier issues
+       of that section gave eight cycles, which the RTL never met. The
+       command processor must allow for the 25.
+     - 51
    * - Partition DRC windows
      - The DRC deck ran on 36 of the partition's 150 windows, as sign-off
        chose them.

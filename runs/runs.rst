@@ -69,6 +69,9 @@ Run  Level          RTL           Stage reached      WNS (ps)   TNS (ps)    Hold
 50   l1i_partition  be906c8       GDS, whole run     +20.1      0           +8.7      0         0 (0)  3,253 um2
 50   l1i_partition  final, eco/   GDS, whole run     +6.8       0           +2.0      0         0 (0)  3,385 um2
 50   l1i_top        7204c4e       global route       -20.0      .           -46.0     0         .      .
+51   l1i_partition  be906c8       GDS, release run   +20.1      0           +8.7      0         0 (0)  3,253 um2
+51   l1i_partition  final, eco/   GDS, release run   +6.8       0           +2.0      0         0 (0)  3,385 um2
+51   l1i_top        7204c4e       global route       -20.0      .           -46.0     0         .      .
 ===  =============  ============  =================  =========  ==========  ========  ========  =====  =========
 
 Each run has its record beside this file. Runs 04 and 10 record the project's
@@ -156,7 +159,11 @@ every database of runs 48 and 49 was lost. Flat timing passes on both.
 Run 50 rebuilds them by make from a clean checkout: both partitions came out
 equal to runs 49 and 48 and pass sign-off with their recorded figures, and
 the base top's row gives the stage that make had reached when the table was
-last written.
+last written. Its machine was replaced in turn, and run 51 rebuilt both
+partitions again, with the same lines and figures, on the next one; the
+``--release`` runs of its partitions read checkouts of commits b549e9d and
+ffb49ac. Its base top repeated run 50's global route and was stopped in
+the detailed route.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote on the
 four levels of runs 48 and 49.
 The sign-off's ``record`` check compares later runs with them.

@@ -24,19 +24,23 @@ the release waits for a `--release` run of the final top on a database that
 make rebuilds. Run 50 rebuilt both partitions from a clean checkout with
 make (flow of commit f0a61cc), cell for cell equal to runs 49 and 48: the
 same slew swaps, every name of the threshold-swap lists found, the same
-clock insertion delays, and sign-off figures equal to the record. The base
-top's rebuild by make was still running when this was written.
+clock insertion delays, and sign-off figures equal to the record. Its
+machine was replaced in turn during the base top's detailed route. Run 51
+rebuilt both partitions again on the next one, with the same lines and
+figures, and both partitions pass their `--release` runs there; the
+base top's rebuild gave run 50's figures to global route and was stopped
+in its detailed route, which could not end within the session.
 
 The table below gives the verdicts. The figures of the first three columns
 come from runs 48 and 49 (flow of commits 6f11546 and 77551c9, RTL frozen
 as of commit be906c8 with the changes of specification section 13.1, final
 RTL drop in `eco/`).
 
-| Level | Database | Whole run with `--record` | `--release` run | Rebuilt by make (run 50) |
+| Level | Database | Whole run with `--record` | `--release` run | Rebuilt by make (runs 50, 51) |
 |---|---|---|---|---|
-| `l1i_partition` (base) | run 49: run 21 with 24 threshold swaps | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | equal to run 49; SIGNOFF PASS, 29 checks, `record` within 2% |
-| `l1i_top` (base) | run 49: run 46 with 4 threshold swaps, on run 49's partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | global route with no overflow (setup -20.0 ps, hold -46.0 ps before the routed rounds); detailed route running |
-| `l1i_partition` (final) | run 48: run 28 with 7 threshold swaps | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | equal to run 48; SIGNOFF PASS, 30 checks, `record` within 2% |
+| `l1i_partition` (base) | run 49: run 21 with 24 threshold swaps | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks | equal to run 49; SIGNOFF PASS, 29 checks, `record` within 2%; run 51: `--release` SIGNOFF PASS, 29 checks |
+| `l1i_top` (base) | run 49: run 46 with 4 threshold swaps, on run 49's partition | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | global route with no overflow (setup -20.0 ps, hold -46.0 ps before the routed rounds) in both runs; detailed route stopped in both |
+| `l1i_partition` (final) | run 48: run 28 with 7 threshold swaps | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | equal to run 48; SIGNOFF PASS, 30 checks, `record` within 2%; run 51: same lines, `--release` SIGNOFF PASS, 30 checks |
 | `l1i_top` (final) | run 48: run 47c with 4 threshold swaps, on run 48's partition | SIGNOFF PASS, 30 checks | stopped after 28 passed checks, none failed | not started (needs the base top) |
 
 The project's own checks on the layouts of runs 48 and 49: flat timing
@@ -59,19 +63,45 @@ Open items, each with its reason:
   (about 50% in the requirements; specification section 7.1 estimates about
   54% after the drop, whose logic adds 4.0% of cell area). It stands in
   the run record as a miss; the band is not widened.
-* `make signoff` has not been run whole from a clean checkout. Run 50 ran
-  its partition steps from one, and both partitions came out equal to the
-  judged ones of runs 49 and 48 and pass sign-off with their recorded
-  figures. The rest rebuilds the base top, with four routed ECO rounds and
+* `make signoff` has not been run whole from a clean checkout. Runs 50 and
+  51 ran its partition steps from one, and both partitions came out equal
+  to the judged ones of runs 49 and 48 and pass sign-off with their
+  recorded figures. The top's routed stage now resumes after its last
+  marked step on the same build folder (`5_route.marks`), but neither
+  run 50 nor run 51 took a rebuilt top through its routed stage. The rest
+  rebuilds the base top, with four routed ECO rounds and
   the flat round, and then the final top as a netlist ECO on it: several
   hours more than a working session on this machine (stage times of runs
   37 to 47 and 50), and every run ends with the session. The judged top
   databases came from rounds run stage by stage on sign-off's extraction;
   make's rounds choose on the flow's own extraction, so a clean rebuild of
   the tops is not expected to reproduce runs 46 and 47c cell for cell, and
-  the tops' threshold-swap lists hold names of those databases only.
-* The nine mutants of the top that survived run 06, and the partition's,
-  were not examined again.
+  the tops' threshold-swap lists hold names of those databases only; a
+  list chosen again on make's database reruns the list step alone.
+* Mutants that survive sign-off's `mutants` check (run 51, bench of
+  commit ffb49ac): the top keeps 6 of 50 (27 of 30 drawn from all logic, 17
+  of 20 from control logic), the final top 7 of 50 (27 of 30 and 16 of
+  20). Two bench cases of this run killed mutants that had survived: a victim-buffer entry
+  reused while an upload of its line is open (`test_victim_entry_reuse`,
+  mutant 91) and an upload table filled to 16 open uploads
+  (`test_full_table`, mutant 92). The six survivors were read against the
+  RTL and look equivalent or unreachable, which no tool has proved: 2 (a
+  fourth invalidation is never in flight), 10 (the first beat also writes
+  banks 2 and 3, which the second beat overwrites before the line is
+  valid), 23 and 97 (the PLRU reset value is overwritten by the tag sweep
+  that follows every reset), 99 (seen only with a reset of one cycle, below
+  the minimum length) and 105 (`inv_ack_id` changes only while
+  `inv_ack_valid` is low). The final top's survivor 107 (`last_grant[1]`
+  of the final arbiter) was not analysed, nor was the final partition's one
+  survivor. The partition's sign-off bench runs `+test=workload` alone, so
+  its survivors 5, 20, 26, 31, 97, 100, 106 and 108 are gaps of that bench,
+  and 102 (the order of misses) is one that the interface leaves free; more
+  runs there change the partition's design file and so rebuild the whole
+  partition chain.
+* The full-table case reaches 16 open uploads for about one cycle only, and
+  no `OPEN_UPLOADS` read has caught all 16 entries at once, so the rule that
+  `up_ready` stays low while 16 uploads are open is judged only through the
+  mutant above.
 * The top's own logic is 81% over its planned cell count (run 13).
 * The SRAM macros have typical views only and no layout, so their timing,
   power and IR drop are estimates.
@@ -122,7 +152,8 @@ commits 6f11546 and 77551c9; RTL of 7204c4e at the top and be906c8 in the
 partition, with the final drop of `eco/`); the own checks' figures come from
 `make flat-timing`, `make targets` and the scan shift on the same layouts
 (commit e064b2d), and the bench, mutant and coverage figures from the same
-sign-off runs. Records are in `runs/`.
+sign-off runs, but for the tops' mutants, which come from run 51 on the
+bench of commit ffb49ac. Records are in `runs/`.
 
 | Target | Limit | Base (run 49) | Final (run 48) | Source |
 |---|---|---|---|---|
@@ -143,7 +174,7 @@ sign-off runs. Records are in `runs/`.
 | Hit ops a cycle | at least 4.0 | 4.0 | 4.0 | bench `+test=workload`, `make ci` |
 | Filter lookups a cycle | one every two cycles (0.5) | 0.5 | 0.5 | bench `+test=workload`, `make ci` |
 | Coverage | 90% of lines and branches | partition 95.4% and 93.5%, top 99.1% and 98.6% | partition 97.9% and 97.0%, top 99.1% and 98.6% | runs 48, 49 |
-| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 75%, top 90% and 75% | partition 100% and 95%, top 90% and 70% | runs 48, 49 |
+| Mutants | 85% of 30, 70% of 20 in control logic | partition 86.7% and 75%, top 90% and 85% | partition 100% and 95%, top 90% and 80% | runs 48, 49; tops run 51 |
 | Planned cells | 22,000 a partition, 16,000 top's own | 21,929 and about 29,000 after synthesis (81% over at the top) | 22,747 in the partition | runs 21, 13, 28 |
 
 ## What is closed and what is open
@@ -159,9 +190,10 @@ check that `scan_en` and `test_mode` hold steady across capture, seen to
 fail on a bad case; the constraints of both modes and both levels; both
 levels of both revisions, signed off in whole runs with `--record` (runs 48
 and 49) and, but for the final top, in `--release` runs; both partitions
-rebuilt by make from a clean checkout equal to the judged ones (run 50);
-flat timing, targets and scan shift on
-those layouts, but for the one target below; the final drop's
+rebuilt by make from a clean checkout equal to the judged ones (runs 50
+and 51); flat timing, targets and scan shift on those layouts, but for the
+one target below; a launch latency that the bench measures on every launch
+and the interface specification now states (25 cycles, section 4.9); the final drop's
 specification, review, models, RTL and bench patches; the final top as an
 ECO on the base top with pins identical shape for shape; the LEF and
 Liberty views of every level, written one corner a session; the hand-off
@@ -171,9 +203,9 @@ Open: release 1.0, which waits for the final top's `--release` run, and
 the items listed under Release 1.0 above. Also: the routed ECO still
 chooses each change on the timing before the round, and its routing of
 neighbours' nets lengthens some of them; the tops' threshold-swap lists
-hold names of the databases they were chosen on; the `clk_ctl` mean sits 1.2 ps inside its limit at FF on the base and
-0.8 ps on the final top; the final top's control mutants sit at the 70%
-bar; the top-level routed ECO stage printed "after: setup -1547.3 ps" in one
+hold names of the databases they were chosen on; the `clk_ctl` mean sits
+1.2 ps inside its limit at FF on the base and 0.8 ps on the final top; the final top's control mutants sit at 80%,
+10 points over the bar; the top-level routed ECO stage printed "after: setup -1547.3 ps" in one
 round of run 47 while its own report read -4.7 ps, not traced.
 
 ## Use
