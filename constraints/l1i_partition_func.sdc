@@ -13,10 +13,10 @@
 # North edge. The fill, miss, invalidation and acknowledge buses run between
 # the top's strip registers and the partition: up to about 400 um of
 # repeated wire from the east column or the mid-strip slices. The top keeps
-# 450 ps for that wire and its register's clock-to-output, so the partition
-# sees 550 ps used outside. The partition registers these inputs and drives
-# these outputs from flops in its north band. rst_n, scan_en and the scan
-# ports come from the strip alike.
+# 550 ps for that wire and its register's clock-to-output, which is the
+# external delay here, and leaves the partition 450 ps. The partition
+# registers these inputs and drives these outputs from flops in its north
+# band. rst_n, scan_en and the scan ports come from the strip alike.
 #
 # Minimum delays are taken as zero: the top's buffers and wires only add to
 # them.

@@ -274,10 +274,12 @@ beat's pre-decode (section 6). The ops of one port leave in request order. A
 port holds at most one request that is not yet resolved, as follows.
 
 * After a transfer on port p in cycle a, ``fetch_ready[p]`` is low in cycles
-  a+1 to a+3.
+  a+1 to a+3, unless a flush of port p in cycle f lets it rise from cycle f+1
+  (section 4.3).
 * If the request hits, port p may transfer again from cycle a+4.
-* If it misses, ``fetch_ready[p]`` stays low until the request's ops have been
-  written into the port's buffer, or until a flush of the port.
+* If it misses, ``fetch_ready[p]`` stays low until the cycle whose end edge
+  writes the request's ops into the port's buffer, or until a flush of the
+  port.
 
 When no older pair of the port is left in its buffer, the first pair of a
 request that hits is at the head, with ``op_valid[p]`` high and its data on
@@ -404,11 +406,11 @@ inv_id     Meaning
 =========  ====================================================================
 
 The partition raises ``inv_ready`` for single cycles, with at least three low
-cycles between two high ones, and takes a second invalidation only after the
-acknowledge of the first. Each transfer gets one acknowledge, a single-cycle
-``inv_ack_valid`` pulse with ``inv_ack_id`` equal to the id, no earlier than
-cycle i+5. Only fills to that partition can delay it. The top always takes the
-acknowledge.
+cycles between two high ones, and takes a second invalidation no earlier than
+the cycle after the first's acknowledge. Each transfer gets one acknowledge,
+a single-cycle ``inv_ack_valid`` pulse with ``inv_ack_id`` equal to the id, no
+earlier than cycle i+5. Only fills to that partition can delay it. The top
+always takes the acknowledge.
 
 When the acknowledge is given, the line is no longer cached in the partition.
 From then on a fetch of that partition hits the line only after a fill of the
@@ -478,8 +480,9 @@ have been looked up and all invalidations that it sent have been acknowledged.
 
 A launch transfer is a cycle with ``up_launch_valid`` and ``up_launch_ready``
 high. It names the program's first line (``up_launch_addr``) and line count
-(``up_launch_count``, 1 to 4095). The top raises ``up_launch_ready`` only when
-the range [addr, addr+count-1] overlaps no open upload whose ``up_first``
+(``up_launch_count``, 1 to 4095). The range of an upload or a launch must not
+pass line 0x1_FFFF_FFFF. The top raises ``up_launch_ready`` only when the
+range [addr, addr+count-1] overlaps no open upload whose ``up_first``
 transfer came before the launch's transfer, and only while the core domain is
 out of reset and its sweeps are done. A launch that overlaps no open upload is
 accepted 25 cycles after ``up_launch_valid`` is first high: three cycles form
@@ -505,7 +508,8 @@ The control port follows AXI4-Lite on ``clk_ctl``, with these limits:
 * ``ctl_awready`` and ``ctl_wready`` rise together, for one cycle, only after
   both ``ctl_awvalid`` and ``ctl_wvalid`` have been seen high. The slave takes
   no new write until the B response has been taken.
-* A CLASS write is not accepted while the core domain is in reset.
+* A CLASS write is not accepted while the core domain is in reset. Writes to
+  other addresses are taken as usual.
 * ``ctl_arready`` rises for one cycle after ``ctl_arvalid`` has been seen
   high. The slave takes no new read until the R response has been taken.
 * ``ctl_bresp`` and ``ctl_rresp`` are always OKAY (0).
@@ -513,9 +517,11 @@ The control port follows AXI4-Lite on ``clk_ctl``, with these limits:
   a write to an unmapped or read-only address is ignored.
 * ``ctl_wstrb`` selects the bytes written into CLASS.
 
-A CLASS write takes effect in the table before its B response. While the
-control domain is in reset, ``ctl_awready``, ``ctl_wready``, ``ctl_arready``,
-``ctl_bvalid`` and ``ctl_rvalid`` are low.
+A CLASS write is written into the table at the first ``clk`` edge after the
+``clk_ctl`` edge that ends its transfer, or after a core reset in progress
+ends, and its B response follows. While the control domain is in reset,
+``ctl_awready``, ``ctl_wready``, ``ctl_arready``, ``ctl_bvalid`` and
+``ctl_rvalid`` are low.
 
 4.11 Clocks and resets of the top
 ---------------------------------
@@ -587,10 +593,11 @@ partition's pins, and i is the cycle of an invalidation transfer.
        victim way's old line returns the old line's ops, and later fetches
        see the new line in that way (section 4.5).
    * - A lookup and a fill in progress for the same line
-     - If the miss has not had its header yet and is not poisoned, the
-       request joins it and its ops come with the fill. Once the header has been seen, the request is
-       replayed and hits after the tag write. Either way the port gets the
-       line's ops, and the line ends up in one way only.
+     - A request whose lookup compares by cycle t+1 (a fetch transferred by
+       cycle t-1) joins the miss if it is not poisoned, and its ops come with
+       the fill. From cycle t+2 on the request is replayed and hits after the
+       tag write. Either way the port gets the line's ops, and the line ends
+       up in one way only.
    * - Two ports of one partition missing one line
      - One miss request is sent. Both ports get their ops from its fill, each
        its own half, with the timing of section 4.5.
@@ -628,11 +635,12 @@ partition's pins, and i is the cycle of an invalidation transfer.
        (final revision)
      - One request goes out for the line. A demand miss looked up before the
        prefetch's probe makes the partition drop the prefetch. A demand miss
-       looked up later joins the prefetch, which is promoted if it is still
-       presented with type 1, and the port gets its ops from the prefetch's
-       fill with the timing of section 4.5. Once the prefetch's header has
-       been seen, the request is replayed and hits after the tag write. If
-       the prefetch was poisoned, the demand miss sends a request of its own.
+       whose lookup compares later, but by cycle t+1 of the prefetch's fill
+       (a fetch transferred by cycle t-1), joins the prefetch, which is
+       promoted if it is still presented with type 1, and the port gets its
+       ops from that fill with the timing of section 4.5. From cycle t+2 on
+       the request is replayed and hits after the tag write. If the prefetch
+       was poisoned, the demand miss sends a request of its own.
    * - A demand miss of another line while a prefetch is presented (C6,
        final revision)
      - The prefetch is promoted and granted as a demand request. The demand
@@ -665,8 +673,8 @@ partition's pins, and i is the cycle of an invalidation transfer.
      - A fetch transferred before the acknowledge may return the old ops. A
        fetch transferred after it does not hit the line.
    * - Two invalidations to one partition
-     - They are taken one at a time. The second is not transferred before the
-       first's acknowledge.
+     - They are taken one at a time. The second is transferred no earlier
+       than the cycle after the first's acknowledge.
    * - Two fills to one set in a row
      - They replace different ways, and both lines hit afterwards, when at
        most one hit or victim choice touches the set between their two victim
@@ -694,9 +702,10 @@ partition's pins, and i is the cycle of an invalidation transfer.
      - They are taken in round-robin order. Which goes first is free.
    * - An opcode-class table write and fills in flight
      - Each beat is decoded with the table as it stands in one cycle, its
-       pre-decode cycle. A line in flight may carry old classes in one beat
-       and new ones in the other, but the four ops of one beat always agree.
-       Firmware loads the table before launching programs that use it.
+       pre-decode cycle, t+3+b for beat b (t taken at clusters 4 to 7). A
+       line in flight may carry old classes in one beat and new ones in the
+       other, but the four ops of one beat always agree. Firmware loads the
+       table before launching programs that use it.
    * - A CLASS write and a core reset (C5)
      - The table keeps its contents through the core reset. A CLASS write is
        not accepted during it. A write accepted before the core reset started

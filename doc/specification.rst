@@ -218,8 +218,8 @@ in one of the following states:
 * FREE
 * REQ, presenting ``miss_valid`` on the miss port
 * WAIT, transferred and waiting for the fill
-* FILLING, from the cycle after the beat-0 header until its tag-write cycle
-  t+4 inclusive, and freed at e(t+4)
+* FILLING, from cycle t+2 until its tag-write cycle t+4 inclusive, and
+  freed at e(t+4)
 
 Each entry has two poison flags (``upload_poison`` and ``victim_poison``) and
 a four-bit mask of waiting ports. A lookup that misses in cycle a+2 is handled
@@ -352,8 +352,11 @@ a port buffer on each pin and no register.
 ---------------
 
 A beat taken from L2 in cycle r is held in the L2 response register from e(r).
-In cycle r+1 the four words of the beat are pre-decoded into four ops, using
-the opcode-class table as it stands in that cycle, and registered. The op
+Its four words then pass the delay of section 4.3. Beat b of a line whose
+beat-0 header is at clusters 4 to 7 in cycle t leaves the last delay register
+in cycle t+3+b, and in that cycle its words are pre-decoded into four ops,
+using the opcode-class table as it stands in that cycle, and registered in the
+east fill register. With the two beats back to back this is cycle r+6. The op
 format is given in the Dentil-L1I interface specification, section 1.3. The
 pre-decoder stores the class byte with each word, and the sign extension of
 the low half is wired at the fill bus output.
@@ -373,14 +376,14 @@ top did not converge (top run 20, section 13.1).
 
 The fill bus keeps a lead of four cycles between a header and its data at
 every partition. The header of a line is issued once the L2 response register
-holds its beat 1, and the decoded ops pass a delay of four registers before
-the east fill register, so the data of each beat reaches clusters 4 to 7 four
-cycles after its header. A register slice in the middle of the strip, above
-clusters 3 and 4, carries header and data to clusters 0 to 3 one cycle later,
-with the same lead. ``fill_valid`` is one wire a partition, while
-``fill_beat``, ``fill_tag`` and ``fill_data`` are shared by the partitions of
-each leg. The resulting latency from L2 is given in the Dentil-L1I interface
-specification, section 4.8.
+holds its beat 1, and the words pass a delay of four registers and are
+pre-decoded on their way into the east fill register, so the data of each beat
+reaches clusters 4 to 7 four cycles after its header. A register slice in the
+middle of the strip, above clusters 3 and 4, carries header and data to
+clusters 0 to 3 one cycle later, with the same lead. ``fill_valid`` is one
+wire a partition, while ``fill_beat``, ``fill_tag`` and ``fill_data`` are
+shared by the partitions of each leg. The resulting latency from L2 is given
+in the Dentil-L1I interface specification, section 4.8.
 
 A response whose tag is stale (section 4.9) gets no header. Its beats still
 pass the delay, which is harmless without a header.
@@ -532,13 +535,13 @@ register holds the transfer. Either way the queue pops in the cycle after
 the transfer, so after a transfer in cycle i the pins show the next
 invalidation, or ``inv_valid`` low, in cycle i+2 for clusters 4 to 7 and i+3
 for clusters 0 to 3. The partition keeps ``inv_ready`` low for three cycles
-after a transfer and takes the next invalidation only after the acknowledge,
-so the registered transfer costs no throughput. A two-entry skid buffer would
-add storage and nothing else: the queue head is already a register at the
-sender, the partition paces its readies, and two more places a cluster would
-have to be covered by the outstanding count of the upload table. The
-acknowledges have no ready, since the top always takes them, and each leg of
-theirs already runs from register to register.
+after a transfer and takes the next invalidation no earlier than the cycle
+after the acknowledge, so the registered transfer costs no throughput. A
+two-entry skid buffer would add storage and nothing else: the queue head is
+already a register at the sender, the partition paces its readies, and two
+more places a cluster would have to be covered by the outstanding count of the
+upload table. The acknowledges have no ready, since the top always takes them,
+and each leg of theirs already runs from register to register.
 
 4.7 Upload table and launch hold
 --------------------------------
@@ -927,10 +930,10 @@ the next head pair of its port.
 
 In mode ``shift`` the scan ports have the budgets listed in the Dentil-L1I
 interface specification, and ``scan_en`` and ``test_mode`` are constant by
-case analysis in each mode. In mode ``func``, ``scan_out`` carries no
-functional data and its paths are declared false for that reason. The reset
-pins of the top are asynchronous, so they are held to a 300 ps maximum delay
-into their synchronisers, without a hold check.
+case analysis in each mode. In mode ``func`` the scan ports of the top get a
+500 ps budget, against ``clk_ctl`` for chain 35 and ``clk`` for the others.
+The reset pins of the top are asynchronous, so they are held to a 300 ps
+maximum delay into their synchronisers, without a hold check.
 
 9.3 Margins at the partition edge
 ---------------------------------
