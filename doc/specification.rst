@@ -1073,8 +1073,10 @@ Run                   Content
                       model variant
 ``+test=resets``      each reset alone and both together at the minimum
                       length, in mid-traffic, from a random start state, in
-                      each cycle of a transfer between the clocks, and an
-                      access in the first cycle after each reset ends
+                      each cycle of a transfer between the clocks, an
+                      access in the first cycle after each reset ends, and,
+                      after a core reset, a miss in every cluster on lines
+                      whose tag field is all zeros and all ones
 ``+test=workload``    the sustained workload of section 11.3, which also gives
                       the activity for power
 ``+test=random``      random fetches, flushes, ``op_ready`` stalls, uploads,

@@ -2809,6 +2809,14 @@ module l1i_tb;
     end
   endtask
 
+  // Port q's line with a tag field of all ones (top) or all zeros, in set
+  // 8 * cluster + 2 * port for the top one and in the next set for the other
+  function automatic logic [32:0] end_line(int q, bit top);
+    int set;
+    set = 8 * (q / PORTS) + 2 * (q % PORTS);
+    return top ? 33'h1_FFFF_FFC0 + 33'(set) : 33'h0_0000_0000 + 33'(set + 1);
+  endfunction
+
   task automatic test_resets();
     logic [31:0] value;
     longint      start_time;
@@ -2896,6 +2904,30 @@ module l1i_tb;
       wait_idle(4000, "core reset at random point");
     end
     check_classes("after the last core reset");
+
+    // The sweep leaves every tag entry invalid: after a core reset, lines
+    // whose tag field is all zeros or all ones must each miss once in every
+    // cluster. Each port takes one line of each end of the address space, in
+    // sets that no other port of its cluster uses.
+    note("lines at both ends of the address space after a core reset");
+    core_reset(16);
+    wait_core_ready(2000);
+    start_time = cycle;
+    foreach (sched[q]) begin
+      sched[q].push_fetch(end_line(q, 1'b1), q[0], 0);
+      sched[q].push_fetch(end_line(q, 1'b0), ~q[0], 0);
+    end
+    wait_idle(3000, "lines at both ends of the address space");
+    foreach (sched[q])
+      for (int top = 0; top < 2; top++) begin
+        logic [32:0] line;
+        logic [35:0] key;
+        line = end_line(q, top[0]);
+        key = {3'(q / PORTS), line};
+        assert (last_miss.exists(key) && last_miss[key] >= start_time)
+          else fail($sformatf("cluster %0d line %h after a core reset returned ops with no miss sent for it",
+                              q / PORTS, line));
+      end
     check_status_idle("resets end");
   endtask
 

@@ -84,7 +84,14 @@ Open items, each with its reason:
   20). Two bench cases of this run killed mutants that had survived: a victim-buffer entry
   reused while an upload of its line is open (`test_victim_entry_reuse`,
   mutant 91) and an upload table filled to 16 open uploads
-  (`test_full_table`, mutant 92). The six survivors were read against the
+  (`test_full_table`, mutant 92). `+test=resets` ends with a core reset
+  after which every port fetches one line whose tag field is all zeros and
+  one whose tag field is all ones, and each must miss. It is the one run
+  that catches a tag sweep writing ones where it should write zeros (the
+  sweep's write data in `l1i_lookup`): with that fault in a copy of the RTL
+  it fails (128 errors, 32 of them from the step's own miss check), and
+  without it it passes. `+test=workload`, the partition's sign-off bench,
+  passes with the fault. The six survivors were read against the
   RTL and look equivalent or unreachable, which no tool has proved: 2 (a
   fourth invalidation is never in flight), 10 (the first beat also writes
   banks 2 and 3, which the second beat overwrites before the line is
